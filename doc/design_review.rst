@@ -1,0 +1,154 @@
+Design review
+=============
+
+This table holds every fault that the reviews of the plan showed with a
+failing case (R1 to R12 from the first review, S1 to S3 from the second),
+with its fix and the test or run that covers it. A cover marked "pending" has
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - A sector keeps two stragglers. The first one's write-back drains and
+       the sector's repeated pass starts, so the scatter prefetches the second
+       one while it is still in decode. The detector gets stale extrinsics,
+       and the late write-back then overwrites what it used.
+     - serious
+     - A repeated pass is a sector event. It starts only when every unretired
+       codeword of the sector has been decoded and its write-back has
+       drained.
+     - ``model/murphi/slot_protocol.m`` (pending), ``test=stragglers``
+       (pending)
+   * - R2
+     - A beat's credit is held for six cycles from grant to registered pop,
+       but the read buffer had five entries. A codeword read took 173 cycles
+       instead of 144, or a beat went out twice if the output waited for a
+       registered ready.
+     - serious
+     - Six beats of buffer (output register and five-beat FIFO). The raw ready
+       pops the output, and the credits count the registered pop. The same
+       holds for ``det_ext_ready``.
+     - ``test=workload`` with ``dec_read_cycles`` of 144 (pending),
+       ``test=backpressure`` (pending)
+   * - R3
+     - Leakage recovery at the base clock left recovered paths at the repair
+       margin. At the raised clock each loses 34.3 ps, and mending the lane
+       bits alone needs more instances than the ECO may touch.
+     - serious
+     - Recovery never takes a path below 40 ps of setup slack, and the base
+       ends at 20% SLVT or less.
+     - recovery report of the base flow, instance count of the first ECO
+       round (both pending)
+   * - R4
+     - The kit's SRAM model ORs a write into the old word. A second sector in
+       the same slot reads back a mix of old and new data, and a first write
+       to an unknown word leaves X.
+     - serious
+     - The project's own overwriting model stands behind ``ilb_sram`` in every
+       simulation and is named to sign-off as the macro's model.
+     - ``test=complement`` (pending)
+   * - R5
+     - With a synchronous reset, a port whose ready flop is high when reset
+       falls counts a transfer that the cleared logic drops, and with the
+       clock stopped in reset the readies stay high. A gated counter gets no
+       edge in reset and keeps its old value.
+     - serious
+     - The port handshake flops are cleared asynchronously by the
+       synchronized reset, and the reset is ORed into the enable of every
+       gated group that has a reset value.
+     - ``test=core_reset``, ``test=apb_reset`` (both pending)
+   * - R6
+     - After a core reset alone, an old write-back stream continues into a
+       slot that a new sector has since taken, and its converged flag frees
+       the new codeword. A stream one beat too long writes into the next
+       slot's addresses.
+     - serious
+     - Write beats are taken only for a slot in decode whose read has ended,
+       and only 144 of them. Any other stream is taken and dropped up to its
+       last beat and counted.
+     - ``test=wr_errors``, ``test=core_reset`` (both pending)
+   * - R7
+     - A macro clock lead of 60 ps at TT shrinks to about 46 ps at FF. Against
+       the macro's 50 ps hold, with clock to output, uncertainty and OCV on
+       two long separate branches, hold slack is about zero, and a late macro
+       would need hold buffers on all 138 inputs.
+     - serious
+     - Each pair's macros hang one buffer level above its registers on the
+       pair's own branch, with a lead of at least 80 ps at TT and 60 ps at FF.
+     - clock tree run, hold at the macro inputs at FF and SS and the count of
+       hold buffers (pending)
+   * - R8
+     - An 18 um channel with a 2 um halo leaves 14 um rows, and rows that
+       narrow beside a macro get no taps. The left arm left a strip of
+       10.7 um.
+     - serious
+     - Channels of 20 um with a 1 um halo, rows of pairs flush to one edge,
+       and a hard placement blockage on any leftover strip under 14 um.
+     - tap check of ``signoff run --early`` on the placed design, floorplan
+       check (both pending)
+   * - R9
+     - The write-queue depth would be chosen to reach the cell estimate,
+       although depth 2 never fills a third entry and each step costs about
+       4,900 cells.
+     - serious
+     - None. The requirements make the depth the size lever and accept 1 to
+       3, so it is set at the first synthesis to come nearest the estimate.
+     - ``test=workload`` reports ``QUEUE_PEAK`` and the stall figure at the
+       chosen depth, and the run record gives the cell count at each depth
+       tried (pending)
+   * - R10
+     - At depth 1 a full-queue rule on the LLR queues stalled the detector
+       once every 32 cycles (3.1%), although no LLR bank gets a second word
+       within 32 cycles.
+     - minor
+     - ``det_llr_ready`` follows only the gather's two buffers, and the LLR
+       queues' credits stay inside the block.
+     - short ``test=workload`` on a build at ``WQ_DEPTH = 1`` with
+       ``det_pass_cycles`` recorded (pending)
+   * - R11
+     - An APB reset alone left the core on the control values that were
+       written before it, while the registers show the defaults.
+     - minor
+     - The end of an APB reset starts a transfer of the defaults to the core.
+     - ``test=apb_reset`` (pending)
+   * - R12
+     - The first outline's areas did not give the stated utilization (44%
+       instead of 48%).
+     - minor
+     - The arms' widths follow the rows of pairs and their heights the
+       measured area. The outline is fixed at RTL freeze.
+     - floorplan check of utilization over the L at freeze (pending)
+   * - S1
+     - Four slots are free and the block offers a new-sector pass, but the
+       detector has no new sector. The offered beat must stay until taken, so
+       the repeated pass of the last sector's straggler can never start.
+     - serious
+     - A new-sector pass starts only while ``det_new_avail`` is high, and
+       repeated passes go first.
+     - ``test=single_sector``, ``model/murphi/slot_protocol.m`` (both
+       pending)
+   * - S2
+     - Decoder reads delay prefetches at two pairs, which then grant them in
+       the same cycle. Both words land on the shared detector return lane,
+       and the AND-OR merges them.
+     - serious
+     - One ungranted prefetch at a time in the block, with a registered grant
+       back to the detector port. An assertion checks that one pair at most
+       drives the lane.
+     - ``test=prefetch_load``, ``model/murphi/bank_pair.m`` with two pairs
+       (both pending)
+   * - S3
+     - After a core reset alone the core runs on the default control values,
+       while ``CTRL`` still shows the programmed ones, so the next sectors use
+       the wrong iteration cap.
+     - minor
+     - The end of every core reset requests a control transfer, and no pass
+       starts until it has arrived.
+     - ``test=core_reset``, ``model/murphi/slot_protocol.m`` (both pending)

@@ -1,0 +1,865 @@
+Interleave buffer specification
+===============================
+
+The interleave buffer (level and top module ``ilb``) keeps the four LDPC
+codewords of a 4 KB sector between the soft detector and the LDPC decoder for
+all global iterations. It is one flat hardened block in ASAP7 with 18 SRAM
+macros and about 50,000 placed cells. The core clock runs at 1.06 GHz in the
+base revision and at 1.10 GHz in the raised revision, which is reached by
+timing ECO on the routed base database. Ports, registers and resets are
+specified in :doc:`interface`, and this document describes how the block
+implements them.
+
+Data layout and bank map
+------------------------
+
+:doc:`interface` gives the data layout, from track position to codeword, index
+and word. Each of the nine bank pairs holds one LLR bank and one extrinsic
+bank, each a ``fakeram_256x128`` of 256 words of 128 bits. Word ``w`` (0 to 287) of slot
+``s`` lies in bank ``b = (w + s) mod 9`` at address ``a = 32*s + (w div 9)``.
+Both kinds of bank use the same map, so LLR bank ``b`` and extrinsic bank
+``b`` hold the same positions at the same address. Each slot uses 32
+addresses of every bank, and eight slots fill the 256 words.
+
+The design relies on two properties of the map.
+
+- A decoder beat carries words ``2k`` and ``2k+1`` of one slot. They lie in
+  banks ``(2k+s) mod 9`` and ``(2k+s+1) mod 9``, which always differ, and each
+  LLR word meets its extrinsic word in the same pair. The two lanes of a beat
+  therefore never compete for a bank, and the subtraction stays inside the
+  pair.
+- The detector completes word ``w`` of all four codewords of a sector in the
+  same 32 cycles. The four slots differ and are all below 9, so the four words
+  go to four different banks.
+
+Because 2 is invertible modulo 9, a codeword read touches every bank in exactly
+two of every nine beats, and so does a write-back stream. Bank and address
+come from counters stepped modulo 9, and no divider is used.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 50 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (estimate)
+   * - Bank pair (x9)
+     - ``ilb_bank_pair``
+     - LLR and extrinsic SRAM, a write queue for each, arbitration, LLR minus
+       extrinsic with saturation, read register, lane drivers
+     - 2,600 each at ``WQ_DEPTH = 2``
+   * - Write queue (x18)
+     - ``ilb_write_queue``
+     - ``WQ_DEPTH`` entries of 128 data bits and 8 address bits
+     - in the pair
+   * - Read lanes
+     - ``ilb_read_lanes``
+     - AND-OR of the nine pairs onto lanes A and B (256 bits) and onto the
+       detector return lane (128 bits)
+     - 2,500
+   * - Decoder port
+     - ``ilb_dec_port``
+     - read requests and credits, output register and five-beat FIFO, write
+       skid buffer, write addresses and distribution to the pairs
+     - 6,000
+   * - Detector port
+     - ``ilb_det_port``
+     - input skid buffer, gather and scatter (4 x 128 bits each,
+       double-buffered), prefetch requests
+     - 3,600
+   * - Slot table and scheduler
+     - ``ilb_sched``
+     - per-slot state, sector tag, codeword index, iteration count,
+       convergence, choice of pass and decode
+     - 1,500
+   * - APB register file
+     - ``ilb_apb_regs``
+     - registers on ``pclk``, synchronizers and handshakes to the core
+     - 1,000
+   * - Wrappers
+     - ``ilb_sram``, ``ilb_clock_gate``, ``ilb_sync``, ``ilb_reset_sync``
+     - the macro, the ICG cell, a two-flop synchronizer, a reset synchronizer
+     -
+
+The units add up to about 38,000 cells before scan, clock tree and repair.
+``WQ_DEPTH`` (1 to 3) is the sizing parameter, and each step of it moves about
+4,900 cells. Cells are counted at the first synthesis and placement, and
+``WQ_DEPTH`` is then set to come nearest 50,000 placed cells. You can choose
+the depth on the make command line without editing a file.
+
+Read pipeline
+-------------
+
+Decoder reads have the highest priority at every bank, so their latency is
+fixed. The pipeline has these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Stage
+     - Register
+     - Work in the cycle before it
+   * - R0
+     - request register in ``ilb_dec_port``
+     - credit check, slot and beat selection, bank and address of both lanes
+   * - R1
+     - bank control register in each pair
+     - broadcast to the nine pairs, bank match, choice between read, queue
+       head and prefetch
+   * - R2
+     - SRAM array (macro clock edge)
+     - local wire to the macro pins
+   * - R3
+     - read register in each pair
+     - SRAM access, LLR minus extrinsic, saturation
+   * - R4
+     - decoder-port output register, or a FIFO entry when it is full
+     - lane AND-OR across the pairs and the wire across the macro field
+
+Subtraction and saturation sit in the cycle of the SRAM access, ahead of the
+read register. The cycle after it then carries only the lane select and the
+wire, and 256 bits cross the macro field instead of 512. The lane enables are
+registered at R1 and R3 in every pair, so the grant never fans out across the
+die. On a codeword's first decode the pair forces the extrinsic to zero.
+
+The read buffer holds six beats, for the following reason. The request
+generator grants a beat in cycle ``t`` only while it holds a credit. The beat
+is in R0 in cycle ``t+1`` and reaches the output register, or the FIFO, in
+cycle ``t+5``. If the decoder takes it in that cycle, the pop is registered,
+and the credit counter sees it in cycle ``t+6``. A credit is therefore held
+for six cycles (``t`` to ``t+5``), and a beat in every cycle needs six
+credits, which are the output register and a five-beat FIFO behind it. With
+five, only five beats leave in six cycles, and a codeword read takes 173
+cycles instead of 144. The counter uses the registered pop because
+``dec_rd_ready`` arrives late in the cycle and the credit drives the grant and
+its broadcast to nine pairs.
+
+``dec_rd_ready`` and ``det_ext_ready`` act directly on their output registers
+and FIFOs. Every other port output, ready included, comes from a flop, every
+data input lands in a flop, and each input stream has a two-entry skid buffer.
+
+Bank arbitration and write queues
+---------------------------------
+
+Each SRAM is single-port. In every cycle a pair grants each bank to one access
+in this order:
+
+1. a decoder read, which takes both banks of the pair,
+2. the head of the bank's write queue,
+3. on the extrinsic bank only, a detector prefetch read.
+
+The decoder's read stream and its write-back stream each use a bank in two of
+every nine beats, four or five beats apart. A write that meets a read waits one
+cycle, or two at a codeword boundary, where the last beat of one read and the
+first of the next can use the same bank.
+
+Each queue has ``WQ_DEPTH`` entries, two by default. The second entry takes the
+next write to a bank while an earlier one still waits for a read to pass. The
+arbitration never fills a third, so depth 3 only adds cells. At depth 1 a write
+that finds the entry still held stalls its stream, and the requirements accept
+detector stalls of up to 2% of cycles there. The workload run reports the stall
+figure and the queues' peak occupancy (``QUEUE_PEAK``) at the chosen depth.
+
+A full extrinsic queue lowers ``dec_wr_ready``. A beat accepted at the port
+reaches its queue a few cycles later, so the credit counts writes in flight as
+well as entries held.
+
+The LLR queues' credits stay inside the block, and ``det_llr_ready`` follows
+only the gather's two buffers. No LLR bank gets a second word within 32
+cycles, because each codeword completes one word every 32 cycles and the four
+words of a group go to four banks. A queue entry has therefore always drained
+before the next word arrives. A full-queue rule at the port would stall the
+detector once every 32 cycles at depth 1 (3.1%), for nothing.
+
+A read never overtakes a queued write to the same address. The scheduler's
+order makes it impossible. A slot is read by the decoder only after its pass's
+last LLR word has reached the bank, and it is prefetched only after its
+write-back has drained. An assertion in every pair checks the rule in
+simulation.
+
+Prefetch
+--------
+
+The scatter holds two sets of four 128-bit extrinsic words. While the detector
+port sends 32 beats from one set, the four words of the next group are read
+into the other. A word holds 32 indices and every codeword advances by one
+index per beat, so the four prefetch reads of a group have a budget of 32
+cycles, from the first request to the last word in the scatter buffer.
+
+Only one ungranted prefetch request is outstanding in the block at a time. The
+detector port sends a request to the target pair, which grants it when its
+extrinsic bank has no decoder read and no queued write to serve. The pair
+returns a registered grant, and the detector port sends the next request only
+after it has arrived. Granted reads then return on the 128-bit detector lane in
+different cycles. An assertion checks that at most one pair drives that lane
+in any cycle.
+
+The worst case is counted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cycles
+   * - Request loop, four times (request register, the pair's bank control
+       register, the grant register in the detector port)
+     - 4 x 3 = 12
+   * - Wait at a codeword boundary, once in 32 cycles (two reads and two
+       queued writes)
+     - 4
+   * - Wait elsewhere, three times (one read and one queued write)
+     - 3 x 2 = 6
+   * - Return of the last word (SRAM, read register, lane to the scatter)
+     - 3
+   * - Total, against a budget of 32
+     - 25
+
+A codeword read lasts 144 beats, so no 32-cycle window holds two codeword
+boundaries. The bank-pair model checks the budget at depths 1 and 2.
+
+Slot table and passes
+---------------------
+
+Each of the eight slots holds one codeword and moves through these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - State
+     - Meaning
+     - Leaves for
+   * - free
+     - holds no codeword
+     - detect, when a new sector takes the slot
+   * - detect
+     - the codeword is in a detector pass
+     - wait for decode, when the pass's last LLR word is in its bank
+   * - wait for decode
+     - queued for the decoder in the order of readiness
+     - decode, when its read starts
+   * - decode
+     - read by the decoder, then written back
+     - free when the codeword retires, otherwise written
+   * - written
+     - its write-back has drained, and it waits for the sector's next pass
+     - detect, with the sector's other unretired slots
+
+A codeword retires when its write-back carries convergence, when it reaches the
+iteration cap, or on a stream error (see :doc:`interface` for the outcomes of
+each write stream). The iteration count starts at 1 on the first decode and
+rises at each repeated pass. The cap is sampled when the sector enters.
+
+A detector pass is an event of the whole sector. A repeated pass starts only
+when every unretired codeword of the sector is in written, that is, decoded
+and drained. Those slots then enter detect together. Without this join the
+scatter could prefetch a straggler that is still in decode, and send the
+detector stale extrinsics that the late write-back then overwrites (R1).
+
+The scheduler chooses the next pass in this order.
+
+1. A repeated pass whose sector is ready. Sectors go in the order in which
+   they became ready.
+2. A new-sector pass, only while ``det_new_avail`` is high and four slots are
+   free, and after a core reset only once the control transfer that the core
+   asked for has arrived.
+
+An offered first beat must stay on the port until it is taken. A new-sector
+pass offered to a detector with no new sector would hold the port for good
+and block the repeated pass of the last sector read (S1). The block offers one
+only while ``det_new_avail`` is high, and the detector keeps it high until it
+has taken that beat.
+
+Write beats are taken only for a slot in decode whose read has ended, and
+exactly 144 of them. A stream that disagrees with the slot table is taken and
+dropped up to ``dec_wr_last`` and counted, so that the port cannot hang (R6).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 943.3 ps, or 909.0 ps in the raised revision
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - 5 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Setup uncertainty is 3% of each clock's period. The raised revision keeps the
+base figure of 28.3 ps, because both revisions share one limits file. Hold
+uncertainty is 8 ps. Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0.
+Mode ``shift`` holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so that
+shift and slow capture are both timed. Port delays count from the mean clock
+arrival at the block's registers.
+
+Each domain has a reset that is asserted asynchronously and released through
+``ilb_reset_sync`` two edges after the port rises. Core flops use the
+synchronized reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. The five port handshake flops (``det_llr_ready``,
+``det_ext_valid``, ``dec_rd_valid``, ``dec_wr_ready``, ``apb_pready``) are
+cleared asynchronously by their domain's synchronized reset, so that no port
+accepts a transfer while its logic is in reset, even with the clock stopped.
+Every clock-gated group with a reset value has the reset ORed into its gate
+enable, or a gated counter would keep its old value through a reset (R5). In
+``scan_mode`` the synchronizers and reset synchronizers are bypassed, and scan
+chains never mix the two clocks.
+
+``CTRL`` reaches the core by a request and acknowledge handshake through
+``ilb_sync``. The APB side holds the value in a register that does not change
+while a transfer runs, toggles the request, and waits for the core's
+acknowledge. A transfer starts at a write to ``CTRL``, at the end of an APB
+reset, so that the core takes the defaults (R11), and at the end of a core
+reset. In the last case the core asks the APB side for the transfer, and no
+pass starts until it has arrived, so that the core never runs on defaults that
+``CTRL`` does not show (S3). The core samples its copy when a sector enters.
+Counters cross back by a handshake that refreshes continuously.
+
+Memories
+--------
+
+The 18 banks are ``fakeram_256x128`` macros behind ``ilb_sram``. Each is
+16.72 x 84 um, with every signal pin on its left edge on M4 (138 inputs, 128
+outputs and the clock). Clock to output is 218 ps, and setup and hold are
+50 ps. The kit gives only a typical Liberty view, so the macro carries a 10%
+derate in the constraints, and every figure that rests on it is an estimate.
+The macro has no write mask, so every write is a full 128-bit word.
+
+The kit's simulation model ORs each write into the old word (R4). The
+project's simulations therefore use a model of their own,
+``tb/models/fakeram_256x128.sv``, which overwrites. It returns the old word in
+a write cycle, as the kit's does, and drives X while ``ce_in`` is low. The
+sign-off configuration names it as the macro's model.
+
+Floorplan
+---------
+
+The outline is an L. The notch at the top right, about a quarter of the
+bounding box, holds the analog front end's calibration block and carries no
+cell, row, pin, wire or strap of this block on any layer.
+
+Each bank pair is the extrinsic macro, mirrored (MY), a 20 um channel and the
+LLR macro (R0), so that both pin edges face the channel. The channel holds both
+write queues, the subtractors, the read register and the lane drivers. With a
+halo of 1 um on each macro its rows are 18 um wide, which gets them taps (rows
+under 14 um beside a macro get none, R8). Neighbouring pairs abut back to back.
+
+The rows of pairs fix the widths of the arms, and the area sets their heights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Pair
+     - 2 x 16.72 + 20
+     - 53.44 x 84 um
+   * - Bottom row, six pairs
+     - 6 x 53.44
+     - 320.64 um
+   * - Left row, three pairs
+     - 3 x 53.44
+     - 160.32 um
+   * - Arm widths
+     - rows rounded up
+     - 325 um and 165 um
+   * - Macro area
+     - 18 x 16.72 x 84
+     - 25,281 um2
+   * - Cell area (estimate)
+     - 50,000 cells at 0.17 um2
+     - 8,500 um2
+   * - Core area at 48%
+     - (25,281 + 8,500) / 0.48
+     - 70,377 um2
+   * - Arm heights
+     - see below
+     - 143 um and 147 um
+   * - Bounding box
+     - 325 x (143 + 147)
+     - 325 x 290 um (94,250 um2)
+   * - Notch
+     - (325 - 165) x 147
+     - 160 x 147 um (23,520 um2, 25%)
+   * - Core (the L)
+     - 94,250 - 23,520
+     - 70,730 um2
+   * - Utilization
+     - 33,781 / 70,730
+     - 47.8%
+
+The heights follow from two conditions. The L must have the core area,
+``325*h + 165*n = 70,377``, where ``h`` is the height of the bottom arm and
+``n`` the height of the notch. The notch must be a quarter of the box,
+``160*n = 0.25 * 325 * (h + n)``, which gives ``n = 1.032*h``. Together they
+give ``h = 142.1`` and ``n = 146.6`` um, rounded up to 143 and 147 um.
+Utilization counts standard cells, taps and macros over the L.
+
+These figures are the first outline. The outline is fixed at RTL freeze from
+the measured placed area, at 48% utilization with the same arm widths.
+
+.. code-block:: text
+
+          x=0                           x=165                           x=325
+             apb_*, sts_irq, pclk, presetn, scan_*
+   y=290  +-----------------------------+
+          | APB, CDC, test              |
+   y=257  |.............................|
+          | [P6]     [P7]     [P8]    |#|    notch, 160 x 147 um,
+          |                           |#|    for the calibration block
+   y=173  |.............................|
+   det_*  | detector, scheduler         |
+   y=143  |                             +-------------------------------+
+          | [P0]     [P1]     [P2]     [P3]     [P4]     [P5]         |#|
+          |                                                           |#|
+   y=59   |.............................................................|
+          | read lanes, output FIFO, write skid buffer, requests        |
+   y=0    +-------------------------------------------------------------+
+                    dec_*, clk and rst_n pins, x = 47 to 274 um
+
+          one pair:  [ extrinsic, MY |pins]   18 um rows   [pins| LLR, R0 ]
+                     <---- 16.72 um ----><------ 20 um ------><---- 16.72 um ---->
+
+Each row of pairs is flush to the left edge of its arm. The strip that remains
+at the right end of each row (4.36 um and 4.68 um, shown as ``#``) carries a
+hard placement blockage. The decoder-port strip lies under the bottom row. The
+detector unit and the scheduler sit at the left edge where the arms meet, and
+APB, CDC and test logic at the top of the left arm.
+
+The lane buses run under the bottom row and are ORed in each pair as they
+pass, in the pairs' physical order. The left arm's three pairs join them at
+the inner corner, and the longest lane path is about 450 um. The write buses
+to the pairs run the other way. The floorplan script places the macros on the
+track grid, with their halo, and finds them by query.
+
+Pins
+----
+
+Signal pins lie on M4 on the left edge and on M5 on the top and bottom edges.
+M5 also carries a strap pair every 5.4 um (see `Power grid`_), and the pins
+skip the tracks under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 8 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+     - Span
+   * - left, y = 143 to 173 um
+     - ``det_*``
+     - 72
+     - 0.336 um (7 M4 tracks)
+     - 72 x 0.336 = 24.2 um
+   * - bottom, centred under the bank field
+     - ``dec_*``, ``clk``, ``rst_n``
+     - 546
+     - 0.384 um (8 M5 tracks)
+     - 13 pins in every 5.4 um, 546 / 13 x 5.4 = 226.8 um
+   * - top of the left arm
+     - ``apb_*``, ``sts_irq``, ``pclk``, ``presetn``, ``scan_*``
+     - 102
+     - 0.768 um (16 M5 tracks)
+     - 6 pins in every 5.4 um, 102 / 6 x 5.4 = 91.8 um
+
+The bottom edge is the densest. Its block runs from about x = 47 to 274 um,
+with the write pins on the left, ``clk`` and ``rst_n`` at the centre and the
+read pins on the right. No pin lies on the right edge or on the notch's edges.
+The supply pins are on M8 and M9.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of one net
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps, also over each macro's M4 supply pins
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - signals, and the vias up to M8
+     -
+     -
+   * - M8
+     - horizontal top mesh, block pins
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical top mesh, block pins
+     - 1.6 um
+     - 21.6 um
+
+The M5 pitch follows from the static IR limit of 3% per rail. The figures
+below are an estimate until the power run on the routed netlist gives the
+activity.
+
+Power. The 18 macros are taken at 3 mW each, 54 mW. The logic is estimated at
+about 40 mW at 1.06 GHz and 0.70 V (TT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Part
+     - Basis
+     - Power
+   * - Flops and clock tree
+     - 12,000 flops x 0.8 fJ a cycle x 1.06 GHz, doubled for the tree
+     - 20 mW
+   * - Gates
+     - 38,000 cells x 15% activity x 1.2 fJ x 1.06 GHz
+     - 7 mW
+   * - Lane and write buses
+     - 512 bits x 0.5 activity x 80 fF x (0.70 V)\ :sup:`2` x 1.06 GHz
+     - 11 mW
+   * - Leakage
+     - TT
+     - 1 mW
+   * - Block
+     - 54 + 40 mW at 0.70 V
+     - 94 mW, 134 mA
+
+Current density. A macro draws 3 mW / 0.70 V over 1,404 um2, or
+3.05 uA/um2. The pair channels hold 62% of the cells and so about 25 mW of the
+logic over 9 x 18 x 84 = 13,608 um2, or 2.6 uA/um2. The grid is sized for
+J = 3.1 uA/um2 over the whole bank field.
+
+Budget. 3% of 0.70 V is 21 mV per rail. The chip's drop down to the block's
+pins adds to the block's own, so the block is designed for half of it,
+10.5 mV, and the rest is left to the chip.
+
+Drop. The resistances are the kit's. The rails are M1 (70.4 ohm/um) and M2
+(46.2 ohm/um) in parallel, 27.9 ohm/um. M5 has 19.3 ohm/um at its minimum width
+of 0.024 um, so 3.86 ohm/um at 0.12 um. M8 and M9 are taken at 0.4 ohm/sq,
+0.25 ohm/um at 1.6 um. A cut has 17.2 ohm (V1 to V3), 11.8 ohm (V4 and V5),
+8.2 ohm (V6 and V7) or 6.3 ohm (V8). A strap of resistance ``r`` per um that
+collects a current ``i`` per um between two feed points ``L`` apart drops
+``i * r * L^2 / 8`` at its middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Segment
+     - Arithmetic
+     - Drop
+   * - M1 and M2 rails between M5 straps
+     - J x 0.54 um x 27.9 ohm/um x 5.4\ :sup:`2` / 8
+     - 0.17 mV
+   * - Vias M2 to M5
+     - J x 0.54 um x 5.4 um = 9.0 uA, through (17.2 + 17.2 + 11.8) ohm
+     - 0.42 mV
+   * - M5 strap between M8 straps
+     - J x 5.4 um x 3.86 ohm/um x 21.6\ :sup:`2` / 8
+     - 3.77 mV
+   * - Vias M5 to M8, 2 x 2 cuts a level
+     - J x 5.4 um x 21.6 um = 362 uA, through (11.8 + 8.2 + 8.2) ohm / 4
+     - 2.55 mV
+   * - M8 strap between M9 straps
+     - J x 21.6 um x 0.25 ohm/um x 21.6\ :sup:`2` / 8
+     - 0.98 mV
+   * - Vias M8 to M9, 196 cuts
+     - J x 21.6 um x 21.6 um = 1.45 mA, through 6.3 ohm / 196
+     - 0.05 mV
+   * - Total
+     -
+     - 7.9 mV (1.13%)
+
+The M5 straps take the largest share. Given 4 mV of the budget, their pitch
+must be at most 4 mV / (J x 3.86 ohm/um x 21.6\ :sup:`2` / 8) = 5.7 um, and
+5.4 um (100 sites) is chosen. Over each macro that puts three straps of each
+net across its M4 supply pins. The M8 and M9 pitch of 21.6 um is four M5
+pitches. Nothing of the grid enters the notch.
+
+Clock tree
+----------
+
+The core clock enters at the bottom edge under the bank field. The tree serves
+about 12,000 flops, the clock gates and the 18 macro clock pins, and each pair
+has its own branch. At TT the planned insertion delay is under 300 ps and the
+skew between registers within 30 ps. Registers on port paths stay within 30 ps
+of the mean arrival, from which the port delays count. Clock nets use a rule
+of double width and double spacing on M5 to M7. Registers that load under a
+common enable of eight bits or more are gated through ``ilb_clock_gate``.
+
+The two macros of a pair hang one buffer level above the pair's registers, so
+that their clock leads those registers by at least 80 ps at TT and 60 ps at FF
+(R7). The path that the macros do not share with the registers is one or two
+cells long, so OCV on it stays near 5 ps. Hold at a macro input at FF is then
+60 + 34 (clock to output of the launching flop) - 50 (macro hold) - 8
+(uncertainty) - 5 (OCV) = 31 ps. The 138 inputs of each macro need no hold
+buffers. Two long, separate branches with a 60 ps target at TT would have
+left about 46 ps of lead at FF and, with about 20 ps of OCV on them, no slack.
+
+The lead moves time between the two cycles around the macro. The SRAM access
+cycle (R2 to R3) gains it, because the macro launches its data early. The
+cycle from the bank control register to the macro pins (R1 to R2) loses it,
+and that path is a short local wire inside the pair. At SS the buffers are
+slower and the lead is larger, and the budget below counts only 80 ps of it.
+
+Timing budget
+-------------
+
+The budget is set at SS (0.63 V, 100 C) with LVT cells. A path's delay, with
+5% OCV on it, must fit in the period less 28.3 ps of setup uncertainty. The
+raised clock takes 34.3 ps from every path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 14 14
+
+   * - Cycle
+     - Path
+     - Estimate
+     - Limit at 943.3 ps
+     - Limit at 909.0 ps
+   * - R0 to R1
+     - clock to output, 300 um broadcast, bank match, address select, setup
+     - 400 ps
+     - 871 ps
+     - 839 ps
+   * - R1 to R2
+     - clock to output, local wire, macro setup with its 10% derate, plus the
+       80 ps lead
+     - 250 ps
+     - 871 ps
+     - 839 ps
+   * - R2 to R3
+     - SRAM access with its 10% derate, 5-bit subtract and saturation, setup,
+       less the 80 ps lead
+     - 500 ps
+     - 871 ps
+     - 839 ps
+   * - R3 to R4
+     - clock to output, lane AND-OR, 450 um of buffered wire, setup
+     - 600 ps
+     - 871 ps
+     - 839 ps
+   * - Detector port
+     - port to flop or flop to port, inside 60% of the period
+     - under 200 ps
+     - 512 ps
+     - 492 ps
+   * - Decoder port
+     - port to flop or flop to port, inside 55% of the period, including the
+       fanout of ``dec_rd_ready``
+     - under 200 ps
+     - 467 ps
+     - 449 ps
+
+The limit is (period x share - 28.3 ps) / 1.05. R3 to R4 has the least room,
+239 ps in the raised revision.
+
+The port budgets below are the delays outside the block, counted from the mean
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - At 943.3 ps
+     - At 909.0 ps
+   * - ``det_*``
+     - 40% of the period
+     - 377.3 ps
+     - 363.6 ps
+   * - ``dec_*``
+     - 45% of the period
+     - 424.5 ps
+     - 409.1 ps
+   * - ``apb_*``, ``sts_*``
+     - fixed
+     - 2.5 ns
+     - 2.5 ns
+
+Leakage recovery
+----------------
+
+The base revision is closed with ordinary repair margins. Cells with spare
+slack are then swapped to a slower Vt to recover idle leakage, but a swap never
+takes a path below 40 ps of setup slack, because the raised clock will take
+34.3 ps from it. The base ends with at most 20% SLVT cells, so that the ECO can
+still swap cells up within the cap of 25%, which holds in both revisions.
+Recovery down to the repair margin would leave every recovered path short at
+909.0 ps, and mending the 256 lane bits alone would take 770 to 1,000
+instances (R3). The recovery report gives the slack histogram and the SLVT
+share.
+
+Raised revision
+---------------
+
+The raised revision is a timing ECO on the routed base database. Netlist
+function, floorplan, macros, pins, power grid and clock tree stay frozen.
+Sizing, Vt swaps, buffers and moves may touch at most 3% of the instances over
+all rounds, about 1,500 at 50,000 cells. Each round is proved equivalent to
+the frozen netlist and signed off at 909.0 ps under the base limits, and
+reports its WNS, TNS, hold and instances touched. The base RTL and scripts
+stay as they are, so that make still rebuilds the base database, and the ECO
+is a script on that database with a sign-off configuration of its own and a
+table of what is frozen.
+
+Sign-off
+--------
+
+The block is one level, ``ilb``, configured in ``signoff/ilb.toml`` with the
+locked limits in ``signoff/ilb.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply and temperature
+     - Checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup with 5% OCV and hold, in modes ``func`` and ``shift``
+   * - TT
+     - 0.70 V, 25 C
+     - clock slew, power and static IR drop (mode ``func``)
+   * - FF
+     - 0.77 V, 0 C
+     - hold, in modes ``func`` and ``shift``
+
+Verification plan
+-----------------
+
+The self-checking testbench (``ilb_tb``) is written from :doc:`interface`, and
+its scoreboard holds the reference behaviour. You select a run with
+``+test=NAME``. Every run also checks the port protocol (valid held until
+ready, data stable while waiting, no transfer in reset). The RTL asserts that
+no read overtakes a queued write and that at most one pair drives the detector
+return lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Case
+     - Findings
+   * - ``test=workload``
+     - sustained traffic over several sectors with up to four stragglers,
+       detector and decoder at full rate, which gives the figures below and
+       the activity for power
+     - R2, R9, R10
+   * - ``test=stragglers``
+     - two stragglers of one sector decoded one after the other, the second
+       write-back delayed
+     - R1
+   * - ``test=prefetch_load``
+     - a repeated pass while the decoder reads another slot without a break
+     - S2
+   * - ``test=backpressure``
+     - random ``dec_rd_ready`` and ``det_ext_ready``, gaps in
+       ``det_llr_valid`` and ``dec_wr_valid``
+     - R2
+   * - ``test=complement``
+     - two sectors through the same slots with complemented data
+     - R4
+   * - ``test=core_reset``
+     - core reset in mid-beat, once with the clock stopped, a write stream
+       across it, the cap after it, a transfer in the first cycle after it
+     - R5, R6, S3
+   * - ``test=apb_reset``
+     - APB reset in mid-traffic, the cap of the next sector, an access in the
+       first cycle after it
+     - R5, R11
+   * - ``test=wr_errors``
+     - wrong slot, short stream, long stream, a stream across a core reset
+     - R6
+   * - ``test=iter_cap``
+     - codewords that never converge, caps 1 and 15, ``FAIL_COUNT``
+     -
+   * - ``test=apb_regs``
+     - every register, reset values, W1C, unmapped offsets, read-only writes,
+       ``sts_irq``
+     -
+   * - ``test=single_sector``
+     - ``det_new_avail`` falls after one sector, and a straggler's repeated
+       pass must still start
+     - S1
+
+The workload run prints two figures, which sign-off holds to their goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``det_pass_cycles``
+     - most cycles that a pass takes from its first to its last LLR transfer
+     - 9,216
+   * - ``dec_read_cycles``
+     - most cycles from the first to the last beat of a codeword read while
+       ``dec_rd_ready`` is held high
+     - 144
+
+The other findings are covered by the protocol models, which run with ``make
+model`` outside CI, and by runs of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Model or run
+     - Case
+     - Findings
+   * - ``model/murphi/slot_protocol.m``
+     - sector join, a single sector with a straggler, no pass before the
+       control transfer
+     - R1, S1, S3
+   * - ``model/murphi/bank_pair.m``
+     - read order, queue credits, prefetch budget, two pairs sharing the
+       return lane
+     - S2
+   * - recovery report of the base flow, first ECO round
+     - slack histogram and SLVT share, instances touched
+     - R3
+   * - clock tree run
+     - hold at the macro inputs at FF and SS, hold buffers
+     - R7
+   * - floorplan check, ``signoff run --early``
+     - taps beside the macros, utilization over the L
+     - R8, R12
+
+Scripts of the project's own add a shift simulation through every scan chain
+and a short four-state simulation in which no control output is unknown after
+reset.
+
+Protocol models
+---------------
+
+.. include:: models.rst
