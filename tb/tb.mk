@@ -1,0 +1,61 @@
+# Testbench runs
+
+TB_BUILD     := build/tb
+TB_BINARY    := $(TB_BUILD)/verilator/Vilb_tb
+TB_SOURCES   := tb/ilb_tb.sv
+TB_INCLUDES  := $(wildcard tb/*.svh)
+TB_MODELS    := tb/models/fakeram_256x128.sv tb/asap7_icg_lvt.sv
+TB_CELLS      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_RTL        = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard rtl/*.sv))
+TB_PERIOD_NS ?= 0.9433
+TB_THREADS   ?= 4
+VERILATOR    ?= verilator
+
+# The same runs as the sign-off configuration, with commas between plusargs
+TB_RUNS ?= test=workload test=stragglers test=prefetch_load test=backpressure test=complement \
+           test=core_reset test=apb_reset test=wr_errors test=iter_cap test=apb_regs \
+           test=single_sector test=backpressure,seed=2
+
+TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                      --timescale 1ns/1ps -Itb --top-module ilb_tb -j $(TB_THREADS)
+
+# Run every entry of TB_RUNS with COMMAND, one log each, and close with the count.
+# Arguments: command, log folder
+define tb_run_all
+	@mkdir -p $(2); \
+	passed=0; failed=0; \
+	for run in $(TB_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(2)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$' $$log; then \
+	    passed=$$((passed + 1)); printf '%-28s pass  %6.1f s\n' "$$run" $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-28s FAIL  %6.1f s  (%s)\n' "$$run" $$seconds $$log; \
+	    grep -m 5 '^ERROR' $$log | sed 's/^/    /'; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+$(TB_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(@D)
+	@echo "bench: building with Verilator"
+	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) \
+	  > $(TB_BUILD)/verilator.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator.log; exit 1; }
+
+.PHONY: bench bench-sim
+
+bench: $(TB_BINARY)
+	$(call tb_run_all,$(TB_BINARY),$(TB_BUILD)/logs)
+
+# Four-state runs in the simulator named by SIM_CMD (defined with the tools)
+bench-sim:
+	@test -n "$(SIM_CMD)" || { echo "bench-sim: SIM_CMD is not defined"; exit 1; }
+	$(call tb_run_all,$(SIM_CMD) -Itb --top ilb_tb $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES),$(TB_BUILD)/sim-logs)
