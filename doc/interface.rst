@@ -277,8 +277,11 @@ APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
      - W1C
      - 0x00000000
      - ``[0] SECTOR``, ``[1] FAIL``, ``[2] WR_ERR``, ``[3] DET_ERR``: set
-       when ``SECTOR_COUNT``, ``FAIL_COUNT``, ``ERROR_COUNT.WR`` or
-       ``ERROR_COUNT.DET`` changes.
+       when the APB copy of ``SECTOR_COUNT``, ``FAIL_COUNT``,
+       ``ERROR_COUNT.WR`` or ``ERROR_COUNT.DET`` changes, including the
+       return to 0 after a core reset. The first refresh after an APB reset
+       sets no bit. A set and a write of 1 in the same cycle leave the bit
+       set.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -378,7 +381,12 @@ second clock cycle after the reset is released.
 **Core reset alone** (``rst_n``). Every slot becomes free and every queue,
 buffer and stream in flight is dropped. Memory contents are kept but are no
 longer in use. A decoder write stream that continues across the reset is
-taken and dropped as not valid. The core's counters return to 0, and so do
+taken and dropped as not valid. The detector and the decoder must drop
+their work in flight at the same reset: a codeword that the decoder read
+before the reset must never be written back after it, because the block
+cannot tell it from a codeword read since, and an LLR stream of a pass
+started before the reset must not continue. A write stream that crosses
+the reset must end before the first decoder read after it. The core's counters return to 0, and so do
 the APB copies at their next refresh. The APB registers keep their values,
 and the core requests a control transfer. No pass starts until it has
 arrived, so the first sector after the reset uses the cap that ``CTRL``
