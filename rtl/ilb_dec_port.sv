@@ -220,7 +220,6 @@ module ilb_dec_port #(
 
   logic [ENTRY_WIDTH-1:0] arriving_entry;
   logic [ENTRY_WIDTH-1:0] fifo_q [FIFO_DEPTH];
-  logic [ENTRY_WIDTH-1:0] output_q;
   logic [2:0]             fifo_write_pointer;
   logic [2:0]             fifo_read_pointer;
   logic [2:0]             fifo_count;
@@ -266,16 +265,38 @@ module ilb_dec_port #(
     end
   end
 
-  ilb_gated_register #(.WIDTH(ENTRY_WIDTH)) u_output (
+  logic [255:0] next_data;
+  logic         next_first;
+  logic         next_last;
+  logic [2:0]   next_slot;
+  logic [15:0]  next_tag;
+  logic [1:0]   next_cw;
+
+  assign {next_data, next_first, next_last, next_slot, next_tag, next_cw} = fifo_empty ? arriving_entry : fifo_q[fifo_read_pointer];
+
+  ilb_gated_register #(.WIDTH(272)) u_output (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .load        (output_load),
-    .d           (fifo_empty ? arriving_entry : fifo_q[fifo_read_pointer]),
-    .q           (output_q)
+    .d           ({next_data, next_tag}),
+    .q           ({dec_rd_data, dec_rd_tag})
   );
 
-  assign {dec_rd_data, dec_rd_first, dec_rd_last, dec_rd_slot, dec_rd_tag, dec_rd_cw} = output_q;
+  // Reset the beat flags so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dec_rd_first <= 1'b0;
+      dec_rd_last  <= 1'b0;
+      dec_rd_slot  <= 3'd0;
+      dec_rd_cw    <= 2'd0;
+    end else if (output_load) begin
+      dec_rd_first <= next_first;
+      dec_rd_last  <= next_last;
+      dec_rd_slot  <= next_slot;
+      dec_rd_cw    <= next_cw;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

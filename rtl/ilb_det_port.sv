@@ -266,15 +266,25 @@ module ilb_det_port (
     assign emit_data[4*c +: 4] = scatter_q[emit_buffer][c][4*emit_nibble +: 4] & {4{extrinsic_active[c]}};
   end
 
-  ilb_gated_register #(.WIDTH(34)) u_extrinsic_output (
+  ilb_gated_register #(.WIDTH(32)) u_extrinsic_output (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .load        (emit),
-    .d           ({emit_data, emit_beat == 14'd0, emit_beat == 14'd0 && extrinsic_new,
-                   (emit_beat == 14'd0 && !extrinsic_new) ? extrinsic_tag : 16'd0}),
-    .q           ({det_ext_data, det_ext_first, det_ext_new, det_ext_tag})
+    .d           ({emit_data, (emit_beat == 14'd0 && !extrinsic_new) ? extrinsic_tag : 16'd0}),
+    .q           ({det_ext_data, det_ext_tag})
   );
+
+  // Reset the beat flags so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      det_ext_first <= 1'b0;
+      det_ext_new   <= 1'b0;
+    end else if (emit) begin
+      det_ext_first <= emit_beat == 14'd0;
+      det_ext_new   <= emit_beat == 14'd0 && extrinsic_new;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
