@@ -1,0 +1,182 @@
+# Interleave buffer build
+
+.DEFAULT_GOAL := place
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include signoff/signoff.mk
+-include tools/eqcheck.mk
+-include scripts/checks.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# Design size
+# WQ_DEPTH other than the default builds into folders of its own.
+DEFAULT_WQ_DEPTH := 2
+WQ_DEPTH         ?= $(DEFAULT_WQ_DEPTH)
+VARIANT          := $(if $(filter $(DEFAULT_WQ_DEPTH),$(WQ_DEPTH)),,_wq$(WQ_DEPTH))
+
+# Inputs: the RTL in the order that design.json lists it
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+FLOW_SDC  ?= constraints/func.sdc
+
+# The constraints take a helper from the sign-off installation
+SDC_HELPER_DIR ?= /opt/signoff
+
+# Outputs
+SYN_DIR     := build/syn$(VARIANT)
+FLOW_BUILD  := build/flow$(VARIANT)
+ORFS_RESULTS = $(FLOW_BUILD)/results/asap7/ilb/base
+CHECK_DIR    = $(FLOW_BUILD)/checks
+PLACED_DEF   = $(FLOW_BUILD)/ilb_placed.def
+PLACED_V     = $(FLOW_BUILD)/ilb_placed.v
+PICTURE      = doc/images/ilb_placed.png
+
+# Synthesis libraries at the slow corner: LVT first, SLVT, then the macro
+SYN_LIBS := $(foreach vt,LVT SLVT, \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/fakeram_256x128.lib
+SYN_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Scan flops are swapped in after the floorplan, and DFFHQx4 has no scan twin.
+# RVT buffers are read only for the port driving cells of the constraints.
+SYN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *_ASAP7_75t_R
+
+# Flow call
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) SYNTH_NETLIST_FILES=$(abspath $(SYN_DIR)/ilb.v) \
+  $(FLOW_TOOL_VARS)
+
+# Write a stamp with the sha256 of a stage's inputs. Its date moves only when
+# their content changes, so a stage is redone for new content, not new dates.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+.PHONY: synth
+synth: $(SYN_DIR)/ilb.v
+
+$(SYN_DIR)/inputs.sha256: $(RTL_FILES) $(FLOW_SDC) $(SYN_SCRIPT) FORCE
+	$(call update_stamp,wq_depth=$(WQ_DEPTH) tool=$(SYNTH_CMD) libs=$(SYN_LIBS) dont_use=$(SYN_DONT_USE))
+
+$(SYN_DIR)/ilb.v: $(SYN_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
+	mkdir -p $(SYN_DIR)/stages $(SYN_DIR)/reports
+	DESIGN_NAME=ilb WQ_DEPTH=$(WQ_DEPTH) \
+	SYN_NETLIST=$(abspath $@.tmp) SYN_STAGES=$(abspath $(SYN_DIR)/stages) \
+	SYN_REPORTS=$(abspath $(SYN_DIR)/reports) SYN_SDC=$(abspath $(FLOW_SDC)) SYN_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYN_RTL_FILES="$(abspath $(RTL_FILES))" SYN_LIB_FILES="$(SYN_LIBS)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYN_LEF_FILES="$(SYN_LEFS)" \
+	SYN_DONT_USE="$(SYN_DONT_USE)" SYN_THREADS=$(SYN_THREADS) \
+	$(SYNTH_CMD) $(SYN_SCRIPT) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E "$(SYN_SUMMARY)" $(SYN_DIR)/synth.log || true
+	mv $@.tmp $@
+
+# Floorplan: outline, macros, taps, power grid and scan flop swap
+FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+
+.PHONY: floorplan
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(FLOW_BUILD)/floorplan.sha256: $(SYN_DIR)/ilb.v $(FLOW_SDC) $(FLOORPLAN_INPUTS) FORCE
+	$(call update_stamp,floorplan $(FLOW_TOOL_VARS))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha256
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYN_DIR)/ilb.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+# Placement: scan stitching, pins, global and legal placement, then checks
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
+
+.PHONY: place
+place: $(FLOW_BUILD)/floorplan_check.ok
+
+$(FLOW_BUILD)/place.sha256: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
+	$(call update_stamp,place)
+
+$(ORFS_RESULTS)/3_place.odb: $(FLOW_BUILD)/place.sha256
+	$(FLOW_MAKE) do-place
+
+$(FLOW_BUILD)/check.sha256: $(ORFS_RESULTS)/3_place.odb $(FLOW_SDC) flow/check_place.tcl FORCE
+	$(call update_stamp,check)
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SYN_LIBS)"
+
+$(PLACED_DEF) $(PLACED_V) &: $(FLOW_BUILD)/check.sha256
+	rm -f $(PLACED_DEF) $(PLACED_V)
+	$(CHECK_ENV) PLACED_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
+	CHECK_REPORTS=$(CHECK_DIR) PLACED_DEF=$(PLACED_DEF) PLACED_V=$(PLACED_V) \
+	$(PNR_CMD) -threads $(NUM_CORES) -exit flow/check_place.tcl 2>&1 | tee $(CHECK_DIR).log
+
+$(FLOW_BUILD)/floorplan_check.sha256: $(PLACED_DEF) scripts/check_floorplan.py flow/config.mk FORCE
+	$(call update_stamp,floorplan check)
+
+$(FLOW_BUILD)/floorplan_check.ok: $(FLOW_BUILD)/floorplan_check.sha256
+	rm -f $@
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef-dir $(PLATFORM_DIR)/lef
+	touch $@
+
+# Failure cases of the placement checks
+CASES    = tests/cases
+CASE_DIR = $(FLOW_BUILD)/check_cases
+CHECK_PLACE = $(CHECK_ENV) PLACED_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
+  CHECK_REPORTS=$(CASE_DIR)/reports PLACED_DEF=$(CASE_DIR)/unused.def PLACED_V=$(CASE_DIR)/unused.v \
+  $(PNR_CMD) -threads $(NUM_CORES) -exit flow/check_place.tcl
+CHECK_PLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
+
+# Run a check on a bad input; it must fail, and with the expected message
+define expect_failure
+	@echo "case $(1): expecting '$(3)'"
+	@if $(2) > $(CASE_DIR)/$(1).log 2>&1; then echo "case $(1): the check passed a bad input"; exit 1; fi
+	@grep -q "$(3)" $(CASE_DIR)/$(1).log || { echo "case $(1): failed without '$(3)'"; tail -5 $(CASE_DIR)/$(1).log; exit 1; }
+	@echo "case $(1): failed as expected"
+endef
+
+.PHONY: check-cases
+check-cases: $(ORFS_RESULTS)/3_place.odb $(PLACED_DEF)
+	@mkdir -p $(CASE_DIR)
+	$(call expect_failure,unconstrained_port,CHECK_FAULT_TCL=$(CASES)/place_unconstrained_port.tcl $(CHECK_PLACE),FAIL: 1 unconstrained endpoints)
+	$(call expect_failure,unmatched_constraint,CHECK_EXTRA_SDC=$(CASES)/place_unmatched.sdc $(CHECK_PLACE),constraint warnings while reading)
+	$(call expect_failure,illegal_macro,CHECK_FAULT_TCL=$(CASES)/place_illegal_macro.tcl $(CHECK_PLACE),FAIL: macro .* overlaps)
+	$(call expect_failure,unconnected_supply,CHECK_FAULT_TCL=$(CASES)/place_unconnected_supply.tcl $(CHECK_PLACE),FAIL: 1 supply pins)
+	$(call expect_failure,notch_cell,$(CHECK_PLAN) --def $(CASES)/floorplan_notch_cell.def --config flow/config.mk,FAIL: no cell in the notch)
+	$(call expect_failure,signal_layers,$(CHECK_PLAN) --def $(PLACED_DEF) --config $(CASES)/floorplan_m9_signals.mk,FAIL: signal routing within M1 to M7)
+
+# Picture of the placed design
+.PHONY: picture
+picture: $(PICTURE)
+
+$(FLOW_BUILD)/picture.sha256: $(PLACED_DEF) flow/picture.tcl FORCE
+	$(call update_stamp,picture)
+
+$(PICTURE): $(FLOW_BUILD)/picture.sha256
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(PLACED_DEF) PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+.PHONY: clean
+clean:
+	rm -rf build/syn build/syn_wq* build/flow build/flow_wq*

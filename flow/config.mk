@@ -1,0 +1,58 @@
+# Flow settings for ilb
+
+export DESIGN_NAME     = ilb
+export DESIGN_NICKNAME = ilb
+export PLATFORM        = asap7
+
+# Project folders
+FLOW_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Libraries and corner
+# LVT is the primary flavor (flops, clock buffers, taps). SLVT is open to
+# repair and is held to its share by the placement check.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# DFFHQx4 has no scan twin, so it stays out of every step. RVT buffers are
+# read only for the port driving cells of the constraints. The platform
+# assigns this variable after the design's settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# Synthesis
+# The netlist and constraints come from the project's own synthesis step.
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/ilb.v
+
+# Floorplan
+# L-shaped outline. Die and core are polygons in um, counter-clockwise from
+# the origin. The notch (x 165.24 to 325.08, y 143.1 to 289.98) is left out.
+export DIE_AREA  = 0 0  325.08 0  325.08 143.1  165.24 143.1  165.24 289.98  0 289.98
+export CORE_AREA = 1.08 1.08  324.0 1.08  324.0 142.02  164.16 142.02  164.16 288.9  1.08 288.9
+export PLACE_SITE = asap7sc7p5t
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,8 @@
+run,wq_depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place_trial_1,2,place,112.8,0.0,20.2,0.098,,7519.4
+place_trial_2,2,place,98.6,0.0,20.7,,,7465.2
+place_trial_3,2,place,37.3,0.0,20.6,,,7472.5
+place_trial_4,2,place,-2.1,-7.7,20.8,0.100,,7513.9
+wq_depth_1,1,place,34.5,0.0,22.4,0.099,,6187.4
+wq_depth_3,3,place,54.6,0.0,23.0,0.099,,8519.5
+place_trial_5,2,place,48.5,0.0,13.8,0.100,,7512.2
