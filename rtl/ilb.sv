@@ -1,7 +1,7 @@
 // Interleave buffer top
 
 module ilb #(
-  parameter int WQ_DEPTH    = 2,
+  parameter int WQ_DEPTH    = 3,
   parameter int SCAN_CHAINS = 8
 ) (
   // core clock and reset
@@ -149,6 +149,7 @@ module ilb #(
   logic        read_end_valid;
   logic [2:0]  read_end_slot;
   logic [7:0]  writeback_expected;
+  logic [7:0]  writeback_open;
   logic        writeback_take_valid;
   logic [2:0]  writeback_take_slot;
   logic        writeback_end_valid;
@@ -188,6 +189,7 @@ module ilb #(
     .read_end_valid             (read_end_valid),
     .read_end_slot              (read_end_slot),
     .writeback_expected         (writeback_expected),
+    .writeback_open             (writeback_open),
     .writeback_take_valid       (writeback_take_valid),
     .writeback_take_slot        (writeback_take_slot),
     .writeback_end_valid        (writeback_end_valid),
@@ -296,6 +298,7 @@ module ilb #(
     .read_end_valid             (read_end_valid),
     .read_end_slot              (read_end_slot),
     .writeback_expected         (writeback_expected),
+    .writeback_open             (writeback_open),
     .writeback_take_valid       (writeback_take_valid),
     .writeback_take_slot        (writeback_take_slot),
     .writeback_end_valid        (writeback_end_valid),

@@ -96,6 +96,8 @@ module ilb_apb_regs (
   logic        access;
   logic        write_done;
   logic [9:0]  register_index;
+  logic        write_access;
+  logic [3:0]  write_data;
   logic        mapped;
   logic [31:0] read_value;
 
@@ -113,10 +115,18 @@ module ilb_apb_regs (
   assign {sector_count_apb, fail_count_apb, write_error_count_apb,
           detector_error_count_apb, queue_peak_apb} = counters_apb;
 
-  assign access         = apb_psel && apb_penable && !apb_pready;
-  assign write_done     = apb_psel && apb_penable && apb_pready && apb_pwrite && !apb_pslverr;
-  assign register_index = apb_paddr[11:2];
-  assign mapped         = register_index <= 10'd8;
+  // Land the address, direction and write data. The master holds them from
+  // the setup phase to the end of the access, so the copy taken at each edge
+  // is the access's own from its first access cycle on.
+  always_ff @(posedge pclk) begin
+    register_index <= apb_paddr[11:2];
+    write_access   <= apb_pwrite;
+    write_data     <= apb_pwdata[3:0];
+  end
+
+  assign access     = apb_psel && apb_penable && !apb_pready;
+  assign write_done = apb_pready && write_access && !apb_pslverr;
+  assign mapped     = register_index <= 10'd8;
 
   always_comb begin
     case (register_index)
@@ -173,10 +183,10 @@ module ilb_apb_regs (
       irq_enable    <= 4'd0;
     end else if (write_done) begin
       if (register_index == 10'd1) begin
-        iteration_cap <= (apb_pwdata[3:0] == 4'd0) ? 4'd1 : apb_pwdata[3:0];
+        iteration_cap <= (write_data == 4'd0) ? 4'd1 : write_data;
       end
       if (register_index == 10'd4) begin
-        irq_enable <= apb_pwdata[3:0];
+        irq_enable <= write_data;
       end
     end
   end
@@ -185,7 +195,7 @@ module ilb_apb_regs (
     if (!preset_n) begin
       irq_status <= 4'd0;
     end else begin
-      irq_status <= (irq_status & ~((write_done && register_index == 10'd3) ? apb_pwdata[3:0] : 4'd0))
+      irq_status <= (irq_status & ~((write_done && register_index == 10'd3) ? write_data : 4'd0))
                     | counter_changed;
     end
   end

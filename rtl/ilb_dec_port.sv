@@ -37,6 +37,7 @@ module ilb_dec_port #(
   output logic         read_end_valid,
   output logic [2:0]   read_end_slot,
   input  logic [7:0]   writeback_expected,
+  input  logic [7:0]   writeback_open,
   output logic         writeback_take_valid,
   output logic [2:0]   writeback_take_slot,
   output logic         writeback_end_valid,
@@ -331,74 +332,14 @@ module ilb_dec_port #(
     else $error("decoder read FIFO overflow");
 
   // ------------------------------------------------------------------
-  // Write input: stream framing and check against the slot table
+  // Write input skid buffer
   // ------------------------------------------------------------------
 
-  localparam int WRITE_ENTRY_WIDTH = 256 + 18 + 16 + 7;
+  // Each beat lands as it arrives. The slot table's expectation is taken
+  // alongside it, from flops, so that the slot check can be made on the
+  // registered copy while keeping the cycle of the transfer.
+  localparam int WRITE_ENTRY_WIDTH = 256 + 3 + 2 + 8;
 
-  logic        stream_start;
-  logic        stream_valid_q;
-  logic [2:0]  stream_slot_q;
-  logic [7:0]  stream_count_q;
-  logic        input_transfer;
-  logic [2:0]  input_slot;
-  logic        input_stream_valid;
-  logic [7:0]  input_index;
-  logic        input_write;
-
-  assign input_transfer     = dec_wr_valid && dec_wr_ready;
-  assign input_slot         = stream_start ? dec_wr_slot : stream_slot_q;
-  assign input_stream_valid = stream_start ? writeback_expected[dec_wr_slot] : stream_valid_q;
-  assign input_index        = stream_start ? 8'd0 : stream_count_q;
-  assign input_write        = input_stream_valid && input_index < 8'd144;
-
-  assign writeback_take_valid = input_transfer && stream_start && writeback_expected[dec_wr_slot];
-  assign writeback_take_slot  = dec_wr_slot;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stream_start   <= 1'b1;
-      stream_valid_q <= 1'b0;
-      stream_slot_q  <= 3'd0;
-      stream_count_q <= 8'd0;
-    end else if (input_transfer) begin
-      stream_start   <= dec_wr_last;
-      stream_valid_q <= input_stream_valid;
-      stream_slot_q  <= input_slot;
-      stream_count_q <= (input_index < 8'd144) ? input_index + 8'd1 : input_index;
-    end
-  end
-
-  // Bank and address of both words, from word 0 of the slot on
-  logic [12:0] write_counters_q;
-  logic [3:0]  write_mod9;
-  logic [4:0]  write_div9;
-  logic [3:0]  write_bank;
-  logic [3:0]  write_bank_next;
-  logic [4:0]  write_div9_next;
-  logic [8:0]  input_bank_a;
-  logic [8:0]  input_bank_b;
-
-  assign write_mod9      = stream_start ? 4'd0 : write_counters_q[12:9];
-  assign write_div9      = stream_start ? 5'd0 : write_counters_q[8:4];
-  assign write_bank      = stream_start ? {1'b0, dec_wr_slot} : write_counters_q[3:0];
-  assign write_bank_next = (write_bank == 4'd8) ? 4'd0 : write_bank + 4'd1;
-  assign write_div9_next = (write_mod9 == 4'd8) ? write_div9 + 5'd1 : write_div9;
-  assign input_bank_a    = input_write ? 9'(1) << write_bank : 9'd0;
-  assign input_bank_b    = input_write ? 9'(1) << write_bank_next : 9'd0;
-
-  ilb_gated_register #(.WIDTH(13)) u_write_counters (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
-    .load        (input_transfer && input_write),
-    .d           ({(write_mod9 >= 4'd7) ? write_mod9 - 4'd7 : write_mod9 + 4'd2,
-                   (write_mod9 >= 4'd7) ? write_div9 + 5'd1 : write_div9,
-                   (write_bank >= 4'd7) ? write_bank - 4'd7 : write_bank + 4'd2}),
-    .q           (write_counters_q)
-  );
-
-  // Input skid buffer
   logic                         skid_valid;
   logic                         skid_pop;
   logic [WRITE_ENTRY_WIDTH-1:0] skid_entry;
@@ -410,49 +351,121 @@ module ilb_dec_port #(
     .allow       (1'b1),
     .in_valid    (dec_wr_valid),
     .in_ready    (dec_wr_ready),
-    .in_data     ({dec_wr_data, input_bank_a, input_bank_b, input_slot, write_div9, input_slot,
-                   write_div9_next, input_slot, dec_wr_last, input_stream_valid, input_index == 8'd143,
-                   dec_wr_converged}),
+    .in_data     ({dec_wr_data, dec_wr_slot, dec_wr_last, dec_wr_converged, writeback_expected}),
     .out_valid   (skid_valid),
     .out_pop     (skid_pop),
     .out_data    (skid_entry)
+  );
+
+  logic [255:0] beat_data;
+  logic [2:0]   beat_slot;
+  logic         beat_last;
+  logic         beat_converged;
+  logic [7:0]   beat_expected;
+
+  assign {beat_data, beat_slot, beat_last, beat_converged, beat_expected} = skid_entry;
+
+  // ------------------------------------------------------------------
+  // Stream framing and check against the slot table
+  // ------------------------------------------------------------------
+
+  logic        stream_start;
+  logic        stream_valid_q;
+  logic        stream_write_q;
+  logic [2:0]  stream_slot_q;
+  logic [7:0]  stream_count_q;
+  logic        first_valid;
+  logic [2:0]  stream_slot;
+  logic        stream_valid;
+  logic [7:0]  stream_index;
+  logic        beat_write;
+
+  // A first beat is valid if the slot expected it on arrival and no stream has been taken since
+  assign first_valid  = beat_expected[beat_slot] && writeback_open[beat_slot];
+  assign stream_slot  = stream_start ? beat_slot : stream_slot_q;
+  assign stream_valid = stream_start ? first_valid : stream_valid_q;
+  assign stream_index = stream_start ? 8'd0 : stream_count_q;
+  assign beat_write   = stream_start ? first_valid : stream_write_q;
+
+  assign writeback_take_valid = skid_pop && stream_start && first_valid;
+  assign writeback_take_slot  = beat_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stream_start   <= 1'b1;
+      stream_valid_q <= 1'b0;
+      stream_write_q <= 1'b0;
+      stream_slot_q  <= 3'd0;
+      stream_count_q <= 8'd0;
+    end else if (skid_pop) begin
+      stream_start   <= beat_last;
+      stream_valid_q <= stream_valid;
+      stream_write_q <= stream_valid && stream_index < 8'd143;
+      stream_slot_q  <= stream_slot;
+      stream_count_q <= (stream_index < 8'd144) ? stream_index + 8'd1 : stream_index;
+    end
+  end
+
+  // Bank and address of both words, from word 0 of the slot on
+  logic [12:0] write_counters_q;
+  logic [3:0]  write_mod9;
+  logic [4:0]  write_div9;
+  logic [3:0]  write_bank;
+  logic [3:0]  write_bank_next;
+  logic [4:0]  write_div9_next;
+  logic [8:0]  word_banks;
+  logic [8:0]  beat_bank_a;
+  logic [8:0]  beat_bank_b;
+
+  assign write_mod9      = stream_start ? 4'd0 : write_counters_q[12:9];
+  assign write_div9      = stream_start ? 5'd0 : write_counters_q[8:4];
+  assign write_bank      = stream_start ? {1'b0, beat_slot} : write_counters_q[3:0];
+  assign write_bank_next = (write_bank == 4'd8) ? 4'd0 : write_bank + 4'd1;
+  assign write_div9_next = (write_mod9 == 4'd8) ? write_div9 + 5'd1 : write_div9;
+  assign word_banks      = (9'(1) << write_bank) | (9'(1) << write_bank_next);
+  assign beat_bank_a     = beat_write ? 9'(1) << write_bank : 9'd0;
+  assign beat_bank_b     = beat_write ? 9'(1) << write_bank_next : 9'd0;
+
+  ilb_gated_register #(.WIDTH(13)) u_write_counters (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .load        (skid_pop && beat_write),
+    .d           ({(write_mod9 >= 4'd7) ? write_mod9 - 4'd7 : write_mod9 + 4'd2,
+                   (write_mod9 >= 4'd7) ? write_div9 + 5'd1 : write_div9,
+                   (write_bank >= 4'd7) ? write_bank - 4'd7 : write_bank + 4'd2}),
+    .q           (write_counters_q)
   );
 
   // ------------------------------------------------------------------
   // Write distribution to the extrinsic queues
   // ------------------------------------------------------------------
 
-  logic [255:0] beat_data;
-  logic [8:0]   beat_bank_a;
-  logic [8:0]   beat_bank_b;
-  logic [15:0]  beat_addresses;
-  logic [2:0]   beat_slot;
-  logic         beat_last;
-  logic         beat_stream_valid;
-  logic         beat_exact;
-  logic         beat_converged;
-  logic [8:0]   beat_banks;
-  logic [8:0]   credit_available;
-  logic [1:0]   write_credit [9];
-  logic         write_pop;
+  logic [8:0] credit_available;
+  logic [1:0] write_credit [9];
+  logic       write_pop;
 
-  assign {beat_data, beat_bank_a, beat_bank_b, beat_addresses, beat_slot, beat_last,
-          beat_stream_valid, beat_exact, beat_converged} = skid_entry;
+  // Pop a write beat only when both of its queues have room; the room is
+  // looked up for the word banks in parallel with the slot check
+  assign skid_pop  = skid_valid && (!beat_write || (word_banks & ~credit_available) == 9'd0);
+  assign write_pop = skid_pop && beat_write;
 
-  // Pop a write beat only when both of its queues have room
-  assign beat_banks = beat_bank_a | beat_bank_b;
-  assign skid_pop   = skid_valid && (beat_banks & ~credit_available) == 9'd0;
-  assign write_pop  = skid_pop && beat_banks != 9'd0;
-
-  // Count free entries of each extrinsic queue, writes in flight included
+  // Count free entries of each extrinsic queue, writes in flight included.
+  // A pop is taken off the count from the distribution register a cycle
+  // later, and off the room at once, to keep the pop out of the adders.
   for (genvar b = 0; b < 9; b++) begin : g_credit
-    assign credit_available[b] = write_credit[b] != 2'd0;
+    logic       distributed;
+    logic [1:0] room;
+
+    assign distributed         = write_bank_a[b] | write_bank_b[b];
+    assign room                = write_credit[b] - {1'b0, distributed};
+    assign credit_available[b] = room != 2'd0;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         write_credit[b] <= 2'(WQ_DEPTH);
       end else begin
-        write_credit[b] <= write_credit[b] - {1'b0, skid_pop && beat_banks[b]} + {1'b0, extrinsic_release[b]};
+        write_credit[b] <= room + {1'b0, extrinsic_release[b]};
       end
     end
   end
@@ -473,7 +486,7 @@ module ilb_dec_port #(
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .load        (write_pop),
-    .d           ({beat_addresses, beat_data}),
+    .d           ({stream_slot, write_div9, stream_slot, write_div9_next, beat_data}),
     .q           ({write_address_a, write_address_b, write_data})
   );
 
@@ -488,9 +501,9 @@ module ilb_dec_port #(
 
   always_ff @(posedge clk) begin
     if (skid_pop && beat_last) begin
-      writeback_end_slot         <= beat_slot;
-      writeback_end_stream_valid <= beat_stream_valid;
-      writeback_end_exact        <= beat_exact;
+      writeback_end_slot         <= stream_slot;
+      writeback_end_stream_valid <= stream_valid;
+      writeback_end_exact        <= stream_index == 8'd143;
       writeback_end_converged    <= beat_converged;
     end
   end

@@ -34,6 +34,7 @@ module ilb_sched (
   input  logic        read_end_valid,
   input  logic [2:0]  read_end_slot,
   output logic [7:0]  writeback_expected,
+  output logic [7:0]  writeback_open,
   input  logic        writeback_take_valid,
   input  logic [2:0]  writeback_take_slot,
   input  logic        writeback_end_valid,
@@ -401,7 +402,9 @@ module ilb_sched (
       .q           (tag[s])
     );
 
-    assign writeback_expected[s] = state[s] == DECODE && !taken[s]
+    // Slots open to a write stream
+    assign writeback_open[s]     = state[s] == DECODE && !taken[s];
+    assign writeback_expected[s] = writeback_open[s]
                                    && (read_ended[s] || (read_end_valid && read_end_slot == 3'(s)));
   end
 
