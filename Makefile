@@ -8,7 +8,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include signoff/signoff.mk
--include tools/eqcheck.mk
+-include tools/equiv.mk
 -include scripts/checks.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -17,7 +17,7 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
 # Design size
 # WQ_DEPTH other than the default builds into folders of its own.
-DEFAULT_WQ_DEPTH := 2
+DEFAULT_WQ_DEPTH := 3
 WQ_DEPTH         ?= $(DEFAULT_WQ_DEPTH)
 VARIANT          := $(if $(filter $(DEFAULT_WQ_DEPTH),$(WQ_DEPTH)),,_wq$(WQ_DEPTH))
 
@@ -180,3 +180,26 @@ $(PICTURE): $(FLOW_BUILD)/picture.sha256
 .PHONY: clean
 clean:
 	rm -rf build/syn build/syn_wq* build/flow build/flow_wq*
+
+# Reference model tests
+.PHONY: test-model
+test-model:
+	@echo "test-model: reference model"
+	python3 -m pytest -q tests/test_model.py
+
+# Continuous integration: the sign-off groups on the sources, the flow
+# through placement with its checks and their failure cases, equivalence of
+# the placed netlist, the early sign-off on the placed design, and the
+# project's own checks
+.PHONY: ci
+ci:
+	$(MAKE) test-model
+	$(MAKE) signoff-ci
+	$(MAKE) place
+	$(MAKE) check-cases
+	$(MAKE) checks-selftest
+	$(MAKE) reset-x-rtl
+	$(MAKE) scan-shift
+	$(MAKE) early
+	$(MAKE) equiv
+	@echo "ci: every step passed"
