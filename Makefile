@@ -165,9 +165,14 @@ check-cases: $(ORFS_RESULTS)/3_place.odb $(PLACED_DEF)
 	$(call expect_failure,notch_cell,$(CHECK_PLAN) --def $(CASES)/floorplan_notch_cell.def --config flow/config.mk,FAIL: no cell in the notch)
 	$(call expect_failure,signal_layers,$(CHECK_PLAN) --def $(PLACED_DEF) --config $(CASES)/floorplan_m9_signals.mk,FAIL: signal routing within M1 to M7)
 
-# Picture of the placed design
+# Picture of the placed design, and a small copy for the README
+SMALL_PICTURE = doc/images/ilb_small.png
+
 .PHONY: picture
-picture: $(PICTURE)
+picture: $(PICTURE) $(SMALL_PICTURE)
+
+$(SMALL_PICTURE): $(PICTURE)
+	convert $< -resize 420x $@
 
 $(FLOW_BUILD)/picture.sha256: $(PLACED_DEF) flow/picture.tcl FORCE
 	$(call update_stamp,picture)

@@ -6,3 +6,4 @@ place_trial_4,2,place,-2.1,-7.7,20.8,0.100,,7513.9
 wq_depth_1,1,place,34.5,0.0,22.4,0.099,,6187.4
 wq_depth_3,3,place,54.6,0.0,23.0,0.099,,8519.5
 place_trial_5,2,place,48.5,0.0,13.8,0.100,,7512.2
+place_wq3,3,place,63.4,0.0,21.0,0.099,,8482.2

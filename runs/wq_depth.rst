@@ -33,3 +33,30 @@ fails it on this outline (45.7%). Depth 3 passes (49.0%).
 The choice of depth is left to the integration. The workload's stall figure
 and queue occupancy at the chosen depth come from the testbench and were not
 run here.
+
+Chosen depth
+------------
+
+``WQ_DEPTH`` is 3: it comes nearest the planned 50,000 placed cells, and the
+utilization over the L (49.0%) stays within the floorplan check's 48 +- 2%.
+The run with the RTL whose decoder-write and APB inputs land in flops
+(``make place`` at the default depth, row ``place_wq3`` of ``runs.csv``):
+
+==========================  ===========
+Figure                      Value
+==========================  ===========
+Synthesis cells             38,738 (14,457 registers)
+Placed cells                43,876, plus 8,524 taps and end caps
+Cell area                   8,482.2 um2
+Utilization over the L      49.0%
+Setup WNS, TNS (SS, func)   +63.4 ps, 0
+Hold WNS (ideal clocks)     +21.0 ps
+SLVT share                  0.9%
+Scan flops, chains          14,448 in 8 chains (chain 7 on pclk)
+==========================  ===========
+
+The testbench's workload at this depth gives ``det_pass_cycles`` 9,216 (no
+detector stall) and ``dec_read_cycles`` 144. ``QUEUE_PEAK`` reads 1 for both
+the LLR and the extrinsic queues: no queue ever holds a second entry under
+the plan's arbitration, as the design review expected (finding R9). Depth 1
+was not run through the workload, since the bench cannot set the depth.
