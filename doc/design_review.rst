@@ -4,7 +4,8 @@ Design review
 This table holds every fault that the reviews of the plan showed with a
 failing case (R1 to R12 from the first review, S1 to S3 from the second),
 with its fix and the test or run that covers it. A cover marked "pending" has
-not run yet.
+not run yet. The bench results are from ``make bench``, and the models'
+from ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ not run yet.
      - A repeated pass is a sector event. It starts only when every unretired
        codeword of the sector has been decoded and its write-back has
        drained.
-     - ``model/murphi/slot_protocol.m`` (pending), ``test=stragglers``
-       (pending)
+     - ``model/murphi/slot_protocol.m`` (passes; without the join it gives
+       the counterexample), ``test=stragglers`` (passes)
    * - R2
      - A beat's credit is held for six cycles from grant to registered pop,
        but the read buffer had five entries. A codeword read took 173 cycles
@@ -35,8 +36,8 @@ not run yet.
      - Six beats of buffer (output register and five-beat FIFO). The raw ready
        pops the output, and the credits count the registered pop. The same
        holds for ``det_ext_ready``.
-     - ``test=workload`` with ``dec_read_cycles`` of 144 (pending),
-       ``test=backpressure`` (pending)
+     - ``test=workload`` with ``dec_read_cycles`` of 144 (passes),
+       ``test=backpressure`` with two seeds (passes)
    * - R3
      - Leakage recovery at the base clock left recovered paths at the repair
        margin. At the raised clock each loses 34.3 ps, and mending the lane
@@ -53,7 +54,7 @@ not run yet.
      - serious
      - The project's own overwriting model stands behind ``ilb_sram`` in every
        simulation and is named to sign-off as the macro's model.
-     - ``test=complement`` (pending)
+     - ``test=complement`` (passes)
    * - R5
      - With a synchronous reset, a port whose ready flop is high when reset
        falls counts a transfer that the cleared logic drops, and with the
@@ -63,7 +64,8 @@ not run yet.
      - The port handshake flops are cleared asynchronously by the
        synchronized reset, and the reset is ORed into the enable of every
        gated group that has a reset value.
-     - ``test=core_reset``, ``test=apb_reset`` (both pending)
+     - ``test=core_reset``, ``test=apb_reset`` (both pass), four-state
+       reset check of the RTL (passes)
    * - R6
      - After a core reset alone, an old write-back stream continues into a
        slot that a new sector has since taken, and its converged flag frees
@@ -73,7 +75,7 @@ not run yet.
      - Write beats are taken only for a slot in decode whose read has ended,
        and only 144 of them. Any other stream is taken and dropped up to its
        last beat and counted.
-     - ``test=wr_errors``, ``test=core_reset`` (both pending)
+     - ``test=wr_errors``, ``test=core_reset`` (both pass)
    * - R7
      - A macro clock lead of 60 ps at TT shrinks to about 46 ps at FF. Against
        the macro's 50 ps hold, with clock to output, uncertainty and OCV on
@@ -92,7 +94,7 @@ not run yet.
      - Channels of 20 um with a 1 um halo, rows of pairs flush to one edge,
        and a hard placement blockage on any leftover strip under 14 um.
      - tap check of ``signoff run --early`` on the placed design, floorplan
-       check (both pending)
+       check (both pass)
    * - R9
      - The write-queue depth would be chosen to reach the cell estimate,
        although depth 2 never fills a third entry and each step costs about
@@ -100,9 +102,9 @@ not run yet.
      - serious
      - None. The requirements make the depth the size lever and accept 1 to
        3, so it is set at the first synthesis to come nearest the estimate.
-     - ``test=workload`` reports ``QUEUE_PEAK`` and the stall figure at the
-       chosen depth, and the run record gives the cell count at each depth
-       tried (pending)
+     - ``test=workload`` at depth 3 reads ``QUEUE_PEAK`` 1 for both kinds
+       and ``det_pass_cycles`` 9,216; the run record of the write-queue depth
+       gives the cell count at each depth tried
    * - R10
      - At depth 1 a full-queue rule on the LLR queues stalled the detector
        once every 32 cycles (3.1%), although no LLR bank gets a second word
@@ -110,21 +112,23 @@ not run yet.
      - minor
      - ``det_llr_ready`` follows only the gather's two buffers, and the LLR
        queues' credits stay inside the block.
-     - short ``test=workload`` on a build at ``WQ_DEPTH = 1`` with
-       ``det_pass_cycles`` recorded (pending)
+     - ``model/murphi/bank_pair.m`` at depth 1 (passes: no overflow). A
+       workload run at ``WQ_DEPTH = 1`` is not run, because the bench cannot
+       set the depth (open)
    * - R11
      - An APB reset alone left the core on the control values that were
        written before it, while the registers show the defaults.
      - minor
      - The end of an APB reset starts a transfer of the defaults to the core.
-     - ``test=apb_reset`` (pending)
+     - ``test=apb_reset`` (passes)
    * - R12
      - The first outline's areas did not give the stated utilization (44%
        instead of 48%).
      - minor
      - The arms' widths follow the rows of pairs and their heights the
        measured area. The outline is fixed at RTL freeze.
-     - floorplan check of utilization over the L at freeze (pending)
+     - floorplan check of utilization over the L (passes at 49.0% on the
+       trial outline; the outline at freeze is pending)
    * - S1
      - Four slots are free and the block offers a new-sector pass, but the
        detector has no new sector. The offered beat must stay until taken, so
@@ -132,8 +136,8 @@ not run yet.
      - serious
      - A new-sector pass starts only while ``det_new_avail`` is high, and
        repeated passes go first.
-     - ``test=single_sector``, ``model/murphi/slot_protocol.m`` (both
-       pending)
+     - ``test=single_sector``, ``model/murphi/slot_protocol.m`` (both pass;
+       without the gating the model deadlocks)
    * - S2
      - Decoder reads delay prefetches at two pairs, which then grant them in
        the same cycle. Both words land on the shared detector return lane,
@@ -143,7 +147,8 @@ not run yet.
        back to the detector port. An assertion checks that one pair at most
        drives the lane.
      - ``test=prefetch_load``, ``model/murphi/bank_pair.m`` with two pairs
-       (both pending)
+       (both pass; with two ungranted prefetches the model shows the
+       collision)
    * - S3
      - After a core reset alone the core runs on the default control values,
        while ``CTRL`` still shows the programmed ones, so the next sectors use
@@ -151,4 +156,5 @@ not run yet.
      - minor
      - The end of every core reset requests a control transfer, and no pass
        starts until it has arrived.
-     - ``test=core_reset``, ``model/murphi/slot_protocol.m`` (both pending)
+     - ``test=core_reset``, ``model/murphi/slot_protocol.m`` (both pass;
+       without the transfer the model shows the wrong cap)
