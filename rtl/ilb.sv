@@ -69,20 +69,24 @@ module ilb #(
   // ------------------------------------------------------------------
 
   logic reset_n;
+  logic port_reset_n;
   logic preset_n;
+  logic port_preset_n;
 
   ilb_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .scan_mode   (scan_mode),
-    .reset_in_n  (rst_n),
-    .reset_out_n (reset_n)
+    .clk          (clk),
+    .scan_mode    (scan_mode),
+    .reset_in_n   (rst_n),
+    .reset_out_n  (reset_n),
+    .port_reset_n (port_reset_n)
   );
 
   ilb_reset_sync u_apb_reset_sync (
-    .clk         (pclk),
-    .scan_mode   (scan_mode),
-    .reset_in_n  (presetn),
-    .reset_out_n (preset_n)
+    .clk          (pclk),
+    .scan_mode    (scan_mode),
+    .reset_in_n   (presetn),
+    .reset_out_n  (preset_n),
+    .port_reset_n (port_preset_n)
   );
 
   // Chains are stitched after synthesis
@@ -104,6 +108,7 @@ module ilb #(
     .scan_mode             (scan_mode),
     .pclk                  (pclk),
     .preset_n              (preset_n),
+    .port_preset_n         (port_preset_n),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
     .apb_pwrite            (apb_pwrite),
@@ -222,6 +227,7 @@ module ilb #(
   ilb_det_port u_det_port (
     .clk              (clk),
     .reset_n          (reset_n),
+    .port_reset_n     (port_reset_n),
     .test_enable      (scan_mode),
     .det_llr_valid    (det_llr_valid),
     .det_llr_ready    (det_llr_ready),
@@ -274,6 +280,7 @@ module ilb #(
   ilb_dec_port #(.WQ_DEPTH(WQ_DEPTH)) u_dec_port (
     .clk                        (clk),
     .reset_n                    (reset_n),
+    .port_reset_n               (port_reset_n),
     .test_enable                (scan_mode),
     .dec_rd_valid               (dec_rd_valid),
     .dec_rd_ready               (dec_rd_ready),

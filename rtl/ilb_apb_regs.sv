@@ -6,6 +6,7 @@ module ilb_apb_regs (
   // APB side
   input  logic        pclk,
   input  logic        preset_n,
+  input  logic        port_preset_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -144,13 +145,19 @@ module ilb_apb_regs (
   end
 
   // One wait state: ready rises in the second access cycle
+  logic ready_q;
+
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
-      apb_pready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      apb_pready <= access;
+      ready_q <= access;
     end
   end
+
+  // Mask with the reset copy as well. A simulation that starts with the reset
+  // already low gives the flop no edge to clear it before the first clock.
+  assign apb_pready = ready_q & port_preset_n;
 
   always_ff @(posedge pclk) begin
     if (!preset_n) begin

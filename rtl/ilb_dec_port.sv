@@ -5,6 +5,7 @@ module ilb_dec_port #(
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         test_enable,
 
   // decoder read
@@ -299,13 +300,19 @@ module ilb_dec_port #(
     end
   end
 
+  logic read_valid_q;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      dec_rd_valid <= 1'b0;
+      read_valid_q <= 1'b0;
     end else begin
-      dec_rd_valid <= (dec_rd_valid && !dec_rd_ready) || output_load;
+      read_valid_q <= (dec_rd_valid && !dec_rd_ready) || output_load;
     end
   end
+
+  // Mask with the reset copy as well. A simulation that starts with the reset
+  // already low gives the flop no edge to clear it before the first clock.
+  assign dec_rd_valid = read_valid_q & port_reset_n;
 
   // Credits return one cycle after the pop
   logic       pop_last_q;
@@ -345,16 +352,17 @@ module ilb_dec_port #(
   logic [WRITE_ENTRY_WIDTH-1:0] skid_entry;
 
   ilb_skid_buffer #(.WIDTH(WRITE_ENTRY_WIDTH)) u_write_skid (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
-    .allow       (1'b1),
-    .in_valid    (dec_wr_valid),
-    .in_ready    (dec_wr_ready),
-    .in_data     ({dec_wr_data, dec_wr_slot, dec_wr_last, dec_wr_converged, writeback_expected}),
-    .out_valid   (skid_valid),
-    .out_pop     (skid_pop),
-    .out_data    (skid_entry)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
+    .test_enable  (test_enable),
+    .allow        (1'b1),
+    .in_valid     (dec_wr_valid),
+    .in_ready     (dec_wr_ready),
+    .in_data      ({dec_wr_data, dec_wr_slot, dec_wr_last, dec_wr_converged, writeback_expected}),
+    .out_valid    (skid_valid),
+    .out_pop      (skid_pop),
+    .out_data     (skid_entry)
   );
 
   logic [255:0] beat_data;

@@ -3,6 +3,7 @@
 module ilb_det_port (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         test_enable,
 
   // detector LLR input
@@ -286,13 +287,19 @@ module ilb_det_port (
     end
   end
 
+  logic extrinsic_valid_q;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      det_ext_valid <= 1'b0;
+      extrinsic_valid_q <= 1'b0;
     end else begin
-      det_ext_valid <= (det_ext_valid && !det_ext_ready) || emit;
+      extrinsic_valid_q <= (det_ext_valid && !det_ext_ready) || emit;
     end
   end
+
+  // Mask with the reset copy as well. A simulation that starts with the reset
+  // already low gives the flop no edge to clear it before the first clock.
+  assign det_ext_valid = extrinsic_valid_q & port_reset_n;
 
   // ------------------------------------------------------------------
   // LLR input
@@ -375,16 +382,17 @@ module ilb_det_port (
   logic        beat_last;
 
   ilb_skid_buffer #(.WIDTH(35)) u_llr_skid (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
-    .allow       (passes_open_next != 2'd0),
-    .in_valid    (det_llr_valid),
-    .in_ready    (det_llr_ready),
-    .in_data     ({det_llr_data, det_llr_first, det_llr_tag, port_beat == 14'd0, port_last}),
-    .out_valid   (skid_valid),
-    .out_pop     (1'b1),
-    .out_data    (skid_entry)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
+    .test_enable  (test_enable),
+    .allow        (passes_open_next != 2'd0),
+    .in_valid     (det_llr_valid),
+    .in_ready     (det_llr_ready),
+    .in_data      ({det_llr_data, det_llr_first, det_llr_tag, port_beat == 14'd0, port_last}),
+    .out_valid    (skid_valid),
+    .out_pop      (1'b1),
+    .out_data     (skid_entry)
   );
 
   assign {beat_data, beat_flag_first, beat_tag, beat_first, beat_last} = skid_entry;

@@ -147,21 +147,34 @@ module ilb_sched (
   assign repeat_mask  = repeat_q[repeat_read_pointer];
   assign pass_mask    = start_new ? new_mask : repeat_mask;
 
-  // Describe the pass by codeword
+  // Describe the pass by codeword. Each slot number is an AND-OR over the slots,
+  // because one synthesis front end misreads a write to a slice at a variable index.
+  logic [7:0] codeword_hit [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_pass_codeword
+    for (genvar s = 0; s < 8; s++) begin : g_slot_hit
+      assign codeword_hit[c][s] = start_new ? new_mask[s] && new_rank[s] == 2'(c)
+                                            : repeat_mask[s] && codeword[s] == 2'(c);
+    end
+
+    logic [2:0] hit_slot;
+
+    always_comb begin
+      hit_slot = 3'd0;
+      for (int s = 0; s < 8; s++) begin
+        hit_slot = hit_slot | (3'(s) & {3{codeword_hit[c][s]}});
+      end
+    end
+
+    assign pass_slots[3*c +: 3] = hit_slot;
+    assign pass_active[c]       = codeword_hit[c] != 8'd0;
+  end
+
   always_comb begin
-    pass_slots  = '0;
-    pass_active = '0;
-    pass_tag    = '0;
+    pass_tag = '0;
     for (int s = 0; s < 8; s++) begin
-      if (start_new) begin
-        if (new_mask[s]) begin
-          pass_active[new_rank[s]]       = 1'b1;
-          pass_slots[3*new_rank[s] +: 3] = 3'(s);
-        end
-      end else if (repeat_mask[s]) begin
-        pass_active[codeword[s]]       = 1'b1;
-        pass_slots[3*codeword[s] +: 3] = 3'(s);
-        pass_tag                       = pass_tag | tag[s];
+      if (!start_new && repeat_mask[s]) begin
+        pass_tag = pass_tag | tag[s];
       end
     end
   end

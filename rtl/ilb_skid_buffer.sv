@@ -5,6 +5,7 @@ module ilb_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             port_reset_n,
   input  logic             test_enable,
 
   input  logic             allow,
@@ -67,13 +68,19 @@ module ilb_skid_buffer #(
   end
 
   // Ready from a flop, cleared at once by reset
+  logic ready_q;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      in_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      in_ready <= allow && count_next != 2'd2;
+      ready_q <= allow && count_next != 2'd2;
     end
   end
+
+  // Mask with the reset copy as well. A simulation that starts with the reset
+  // already low gives the flop no edge to clear it before the first clock.
+  assign in_ready = ready_q & port_reset_n;
 
   assign out_valid = count != 2'd0;
   assign out_data  = entry_q[read_pointer];

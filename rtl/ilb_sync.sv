@@ -21,7 +21,14 @@ module ilb_sync (
     end
   end
 
-  // Bypass in test mode
-  assign q = scan_mode ? d : second_stage;
+  // Bypass in test mode. The select is a kit cell so that synthesis cannot add
+  // a consensus term that lets the input past the second stage.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (d),
+    .B1 (~scan_mode),
+    .B2 (second_stage),
+    .Y  (q)
+  );
 
 endmodule
