@@ -68,7 +68,7 @@ Units
      - 6,000
    * - Detector port
      - ``ilb_det_port``
-     - input skid buffer, gather and scatter (4 x 128 bits each,
+     - input skid buffer, gather (4 x 128 bits), scatter (4 x 128 bits,
        double-buffered), prefetch requests
      - 3,600
    * - Slot table and scheduler
@@ -142,6 +142,18 @@ its broadcast to nine pairs.
 ``dec_rd_ready`` and ``det_ext_ready`` act directly on their output registers
 and FIFOs. Every other port output, ready included, comes from a flop, every
 data input lands in a flop, and each input stream has a two-entry skid buffer.
+The five handshake outputs (``det_llr_ready``, ``det_ext_valid``,
+``dec_rd_valid``, ``dec_wr_ready``, ``apb_pready``) pass one AND gate with a
+copy of their domain's synchronized reset after the flop. Their flops are
+cleared asynchronously, but a simulation that starts with the synchronized
+reset already low sees no edge, and the gate keeps the ports low in reset
+from any start state.
+
+The decoder write port checks a stream against the slot table behind its
+skid buffer, never in the cycle of the transfer. Each skid entry keeps the
+raw beat and a copy of the scheduler's per-slot "stream expected" flags as
+they stood when the beat arrived, so a stream is judged exactly as
+:doc:`interface` says, and ``dec_wr_slot`` reaches only flops.
 
 Bank arbitration and write queues
 ---------------------------------
@@ -158,9 +170,13 @@ every nine beats, four or five beats apart. A write that meets a read waits one
 cycle, or two at a codeword boundary, where the last beat of one read and the
 first of the next can use the same bank.
 
-Each queue has ``WQ_DEPTH`` entries, two by default. The second entry takes the
-next write to a bank while an earlier one still waits for a read to pass. The
-arbitration never fills a third, so depth 3 only adds cells. At depth 1 a write
+Each queue has ``WQ_DEPTH`` entries, three in this design. The second entry
+takes the next write to a bank while an earlier one still waits for a read to
+pass. The arbitration never fills a third, and the workload never fills a
+second (``QUEUE_PEAK`` reads 1), so the depth is the size parameter: depth 3
+comes nearest the planned 50,000 placed cells (43,876 placed at depth 3,
+42,243 at depth 2, 35,954 at depth 1; see the run record of the write-queue
+depth). At depth 1 a write
 that finds the entry still held stalls its stream, and the requirements accept
 detector stalls of up to 2% of cycles there. The workload run reports the stall
 figure and the queues' peak occupancy (``QUEUE_PEAK``) at the chosen depth.
@@ -170,7 +186,10 @@ reaches its queue a few cycles later, so the credit counts writes in flight as
 well as entries held.
 
 The LLR queues' credits stay inside the block, and ``det_llr_ready`` follows
-only the gather's two buffers. No LLR bank gets a second word within 32
+only the gather and the pass bookkeeping. The gather holds one set of four
+words: a finished word goes to the LLR queues on the same edge at which the
+next beat overwrites its first nibble, which is safe because an LLR queue
+always has room (an assertion checks it), and saves 512 flops against two sets. No LLR bank gets a second word within 32
 cycles, because each codeword completes one word every 32 cycles and the four
 words of a group go to four banks. A queue entry has therefore always drained
 before the next word arrives. A full-queue rule at the port would stall the
@@ -181,6 +200,16 @@ order makes it impossible. A slot is read by the decoder only after its pass's
 last LLR word has reached the bank, and it is prefetched only after its
 write-back has drained. An assertion in every pair checks the rule in
 simulation.
+
+"Drained" is a bounded time, not a count of entries. A queue head waits only
+for decoder reads of its own pair, which reach a pair in at most two
+consecutive cycles (only a codeword boundary repeats a pair), so every head is
+granted within two cycles, and an assertion in every queue checks it. With at
+most three entries the last write of a stream is in the array within
+1 + 3 x 3 + 1 = 11 cycles of leaving the skid buffer. A slot therefore counts
+as drained 16 cycles after the last beat of its write-back, and the codewords
+of a pass count as in their banks 8 cycles after the pass's last LLR word was
+queued (an LLR queue gets one word per 32 cycles).
 
 Prefetch
 --------
