@@ -42,7 +42,8 @@
       "+test=wr_errors",
       "+test=iter_cap",
       "+test=apb_regs",
-      "+test=single_sector"
+      "+test=single_sector",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

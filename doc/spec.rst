@@ -804,7 +804,8 @@ return lane.
      - R2, R9, R10
    * - ``test=stragglers``
      - two stragglers of one sector decoded one after the other, the second
-       write-back delayed
+       write-back delayed; then two sectors ready for a repeated pass at once
+       while the LLR stream runs more than a pass behind
      - R1
    * - ``test=prefetch_load``
      - a repeated pass while the decoder reads another slot without a break
@@ -838,6 +839,18 @@ return lane.
      - ``det_new_avail`` falls after one sector, and a straggler's repeated
        pass must still start
      - S1
+   * - ``test=backpressure,seed=2``
+     - the backpressure run with a second seed
+     - R2
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic. The runs catch 29 and 19 of them. The two survivors change nothing
+that the ports can show: one makes the scan bypass of the synchronizer of
+the core's control request act in functional mode, so that the request
+reaches the APB side up to two ``pclk`` cycles sooner, a latency that the
+interface leaves free; the other drops the reset of the first prefetch
+return flag, which the synchronized reset, always at least two edges long in
+functional mode, clears through its input at the second edge.
 
 The workload run prints two figures, which sign-off holds to their goals.
 

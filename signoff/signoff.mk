@@ -4,7 +4,7 @@ SIGNOFF_CONFIG  := signoff/ilb.toml
 SIGNOFF_THREADS ?= 4
 
 # Checks that run on every landing
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Placed design for the early check, WQ_DEPTH variants included
 EARLY_INPUT ?= $(or $(PLACED_DEF),build/flow/ilb_placed.def)
