@@ -165,6 +165,46 @@ check-cases: $(ORFS_RESULTS)/3_place.odb $(PLACED_DEF)
 	$(call expect_failure,notch_cell,$(CHECK_PLAN) --def $(CASES)/floorplan_notch_cell.def --config flow/config.mk,FAIL: no cell in the notch)
 	$(call expect_failure,signal_layers,$(CHECK_PLAN) --def $(PLACED_DEF) --config $(CASES)/floorplan_m9_signals.mk,FAIL: signal routing within M1 to M7)
 
+# Clock tree, routing, fill and GDS
+BACKEND_INPUTS = flow/route_config.mk flow/backend.mk flow/cts.tcl flow/test_ports.tcl \
+                 flow/global_route_layers.tcl flow/global_route_check.tcl flow/route_repair.tcl \
+                 flow/extract.tcl flow/final_rc.tcl
+FINAL_DIR      = build/final
+CLOCK_CORNERS  = SS TT FF
+
+.PHONY: final clock-report slvt-share routed-picture
+final: $(FINAL_DIR)/ilb.gds
+
+$(FLOW_BUILD)/route.sha256: $(ORFS_RESULTS)/3_place.odb $(FLOW_SDC) $(BACKEND_INPUTS) FORCE
+	$(call update_stamp,route)
+
+$(ORFS_RESULTS)/6_final.gds: $(FLOW_BUILD)/route.sha256
+	$(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/route_config.mk) do-cts do-route do-finish do-gds
+
+$(FINAL_DIR)/ilb.gds: $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	for view in odb def v spef; do cp $(ORFS_RESULTS)/6_final.$$view $(FINAL_DIR)/ilb.$$view; done
+	cp $< $@
+
+# Clock skew, insertion delay and SRAM lead at each corner
+clock-report: $(FINAL_DIR)/ilb.gds
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DIR)/ilb.def CLOCK_SPEF=$(FINAL_DIR)/ilb.spef \
+	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(FINAL_DIR)/clock_$$corner.txt \
+	  $(OPENROAD) -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  cat $(FINAL_DIR)/clock_$$corner.txt; done; exit $$status
+
+# SLVT share of the routed netlist
+slvt-share: $(FINAL_DIR)/ilb.gds
+	python3 scripts/slvt_share.py $(FINAL_DIR)/ilb.v --limit 20
+
+# Picture of the routed design
+routed-picture: doc/images/ilb_routed.png
+
+doc/images/ilb_routed.png: $(FINAL_DIR)/ilb.gds flow/routed_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(FINAL_DIR)/ilb.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
+
 # Picture of the placed design, and a small copy for the README
 SMALL_PICTURE = doc/images/ilb_small.png
 

@@ -44,7 +44,7 @@ clock buffers and gates that reach registers in the early half and none
 within 8 ps of the latest. LVT has the same footprint, so the routes stay.
 A swap that moves a register past the latest arrival is taken back. In run
 m only leaf buffers were swapped, and the earliest registers stopped at
-332.6 ps (slow corner) because their leaves were LVT already. In run q the
+332.3 ps (slow corner) because their leaves were LVT already. In run q the
 tuning also reaches gates and pair buffers higher up::
 
   Clock tuning round 1: registers from 326.6 to 380.2 at the slow corner.

@@ -2,8 +2,8 @@ First routed database
 =====================
 
 The first full placement (bank rows at y 21.6 and 146.88 um, WQ_DEPTH 2) was
-taken through the clock tree of trial h (run record
-``cts_route_tree``), global and detailed routing on M2 to M7, filler cells,
+taken through the clock tree of trial h (run record "Clock tree structure
+trials"), global and detailed routing on M2 to M7, filler cells,
 the final report and the GDS merge. The flow ran the slow and the fast
 corner together, with 10 ps of setup and 15 ps of hold margin. The clock
 report (``scripts/clock_report.tcl``) and a partial sign-off run (slack,
@@ -52,8 +52,8 @@ incremental route.
 
 The skew comes from routing: the placement estimate had balanced the
 branches, and the routed tree put pairs 0, 5, 7 and 8 about 20 ps ahead of
-pairs 1 and 2. The fix is the clock tuning after routing (run record
-``cts_route_clock_tuning``).
+pairs 1 and 2. The fix is the clock tuning after routing (run record "Routed clock
+skew and leakage recovery").
 
 Not run
 -------

@@ -57,7 +57,7 @@ Trial h went forward: pair root and branch buffers, an SRAM driver placed
 by lead, SLVT clock buffers, and a 65 ps target on early fast-corner
 arrivals, which gives about 90 ps at TT and 75 ps at FF. The tree builder's
 -max_skew option was tried later on the routed flow and made the tree
-slower (run record ``cts_route_clock_tuning``).
+slower (run record "Routed clock skew and leakage recovery").
 
 The plan's double-width clock rule was not used. The kit's DRC deck allows
 only odd multiples of the least width on M5 to M7 (M5.W.3, M6.W.3, M7.W.3),

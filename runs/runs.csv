@@ -8,4 +8,5 @@ wq_depth_3,3,place,54.6,0.0,23.0,0.099,,8519.5
 place_trial_5,2,place,48.5,0.0,13.8,0.100,,7512.2
 place_wq3,3,place,63.4,0.0,21.0,0.099,,8482.2
 cts_route_first,2,route,121.4,0.0,-3.5,157,,8452.2
-cts_route_base,2,route,51.1,0.0,7.6,20,334,8285.3
+cts_route_base_wq2,2,route,51.1,0.0,7.6,20,334,8285.3
+cts_route_base,3,route,78.6,0.0,6.5,34,341,9874.2

@@ -1,0 +1,65 @@
+# Clock tree, routing and finishing for ilb
+
+BACKEND_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export BACKEND_FLOW_DIR = $(abspath $(BACKEND_DIR))
+
+# Corners
+# Repair sees the slow and the fast corner together. The SRAM has a typical
+# view only, so both corners read that one. Each corner reads its own RVT
+# buffer library for the port driving cell: the slow one at the fast corner
+# hid hold misses at the inputs.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# Margins, in the libraries' unit (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# Clock tree
+# flow/cts.tcl builds the tree before the stage's own call, which then only
+# keeps it, and repairs timing against the port budgets. The SRAM lead is
+# counted on early arrivals at the fast corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BACKEND_DIR)/cts.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr none
+export BACKEND_SDC_FILE       = $(SDC_FILE)
+export CTS_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_PAIR_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
+export CTS_PAIR_BRANCH_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_PAIR_SRAM_BUFFER   = BUFx8_ASAP7_75t_SL
+export CTS_SRAM_LEAD_TARGET   = 65
+export SCAN_ENABLE_BUFFER     = BUFx12f_ASAP7_75t_L
+
+# Routing
+# M1 carries the cells' pins only, and M8 and M9 the supply mesh.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(BACKEND_DIR)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
+
+# After routing
+# flow/route_repair.tcl evens out the clock tree to the skew target (late
+# arrivals at the slow corner), repairs hold below the floor, and recovers
+# leakage down to the setup floor. The stock power recovery stays off.
+export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
+export RECOVER_POWER         = 0
+export CLOCK_SKEW_TARGET     = 36
+export ROUTED_HOLD_FLOOR     = 5
+export RECOVERY_SLACK_FLOOR  = 40
+export RECOVERY_SLEW_LIMIT   = 200
+export RECOVERY_SLVT_LIMIT   = 20
+
+# Filler cells, without decaps
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BACKEND_DIR)/final_rc.tcl
+
+# GDS
+# The SRAM abstract has no layout, so the merge leaves it as an empty cell.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,209 @@
+# Clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tell the pair that an instance belongs to, or -1
+proc pair_of { name } {
+  if { [regexp {^g_pair\\?\[([0-9]+)\\?\]\.} $name -> pair] } {
+    return $pair
+  }
+  return -1
+}
+
+# Tell SRAMs and clock gates from registers
+proc is_macro_or_gate { cell } {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if { [[$inst getMaster] isBlock] } {
+    return 1
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if { [sta::is_clock $pin] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the net that feeds the buffer driving a clock net, or NULL
+proc upper_clock_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+      if { ![get_property $cell is_buffer] } {
+        return NULL
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Find the core clock net from its port
+set core_port [get_full_name [get_property [get_clocks core_clk] sources]]
+set core_net [[$block findBTerm $core_port] getNet]
+
+# Take the SRAM clock pins off the tree, by pair
+set sram_pins [dict create]
+set sram_boxes [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set pair [pair_of [$inst getName]]
+  if { $pair < 0 } {
+    utl::error FLW 801 "Clock tree: [$inst getName] belongs to no bank pair."
+  }
+  set pin [$inst findITerm clk]
+  if { [$pin getNet] != $core_net } {
+    utl::error FLW 802 "Clock tree: [$inst getName]/clk is not on $core_port."
+  }
+  $pin disconnect
+  dict lappend sram_pins $pair $pin
+  dict lappend sram_boxes $pair [$inst getBBox]
+}
+
+# Give each pair its own branch. The branch buffer in the middle of the
+# channel drives the pair's registers and clock gates, and the tree is built
+# below it. The root buffer at the top of the channel, beside the SRAM clock
+# pins, drives the branch buffer alone.
+set roots [dict create]
+set sram_places [dict create]
+foreach pair [lsort -integer [dict keys $sram_pins]] {
+  set loads {}
+  foreach iterm [$core_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if { [pair_of $name] == $pair } {
+      lappend loads "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  if { [llength $loads] == 0 } {
+    utl::error FLW 803 "Clock tree: pair $pair has no register on $core_port."
+  }
+
+  # Find the channel between the two SRAMs
+  set edges {}
+  foreach box [dict get $sram_boxes $pair] {
+    lappend edges [$box xMin] [$box xMax]
+    set top [$box yMax]
+    set bottom [$box yMin]
+  }
+  set edges [lsort -integer $edges]
+  set channel_x [expr { ([lindex $edges 1] + [lindex $edges 2]) / 2.0 / $dbu }]
+  set middle_y [expr { ($top + $bottom) / 2.0 / $dbu }]
+  dict set sram_places $pair [list $channel_x [expr { $top / double($dbu) - 2.0 }]]
+
+  set branch [insert_buffer -buffer_cell $::env(CTS_PAIR_BRANCH_BUFFER) \
+    -load_pins [get_pins $loads] -location [list $channel_x $middle_y] \
+    -buffer_name clock_pair${pair}_branch -net_name clock_pair${pair}_registers]
+  set branch_name [get_full_name $branch]
+  set root [insert_buffer -buffer_cell $::env(CTS_PAIR_ROOT_BUFFER) \
+    -load_pins [get_pins $branch_name/A] -location [dict get $sram_places $pair] \
+    -buffer_name clock_pair${pair}_root -net_name clock_pair${pair}_root]
+  set_dont_touch [list $branch $root]
+  dict set roots $pair [get_full_name $root]
+  utl::info FLW 804 "Clock tree: pair $pair branch drives [llength $loads] registers and gates."
+}
+
+# Build the trees of both clocks below the ports and the pair buffers
+clock_tree_synthesis -buf_list $::env(CTS_CLOCK_BUFFERS) -apply_ndr none
+
+# Hang each pair's SRAMs on the tree through a driver of their own. Its
+# small input keeps the 50 fF of the two clock pins off the nets that the
+# tree was balanced with. The driver starts on the pair's root and moves up
+# the clock path until the SRAMs lead the pair's registers by the target at
+# the fast corner, counted on early arrivals.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the earliest register of each pair
+set first_register [dict create]
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set pair [pair_of [get_full_name $cell]]
+  if { $pair < 0 || [is_macro_or_gate $cell] } {
+    continue
+  }
+  set time [get_property $pin arrival_min_rise]
+  if { ![dict exists $first_register $pair] || $time < [dict get $first_register $pair] } {
+    dict set first_register $pair $time
+  }
+}
+
+set lead_target $::env(CTS_SRAM_LEAD_TARGET)
+foreach pair [lsort -integer [dict keys $roots]] {
+  set root [$block findInst [dict get $roots $pair]]
+  set tap_net [[$root findITerm Y] getNet]
+  set loads {}
+  foreach pin [dict get $sram_pins $pair] {
+    $pin connect $tap_net
+    lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set driver [insert_buffer -buffer_cell $::env(CTS_PAIR_SRAM_BUFFER) -load_pins [get_pins $loads] \
+    -location [dict get $sram_places $pair] -buffer_name clock_pair${pair}_sram -net_name clock_pair${pair}_sram]
+  set driver [$block findInst [get_full_name $driver]]
+
+  set levels 0
+  while { 1 } {
+    estimate_parasitics -placement
+    set sram_time [get_property [get_pins [lindex $loads 0]] arrival_min_rise]
+    set lead [expr { [dict get $first_register $pair] - $sram_time }]
+    puts [format "  pair %d level %d on %s: lead %.1f" $pair $levels [$tap_net getName] $lead]
+    if { $lead >= $lead_target } {
+      break
+    }
+    set upper [upper_clock_net $tap_net]
+    if { $upper == "NULL" } {
+      utl::warn FLW 805 "Clock tree: pair $pair SRAMs lead by [format %.1f $lead] at most."
+      break
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $upper
+    set tap_net $upper
+    incr levels
+  }
+  set_dont_touch [get_cells [$driver getName]]
+  utl::info FLW 806 [format "Clock tree: pair %d SRAMs hang %d levels above the pair's root on %s, leading by %.1f early at the fast corner." \
+    $pair $levels [$tap_net getName] $lead]
+}
+
+# Route clock nets at double spacing on M5 to M7. The width stays single:
+# the kit's rules allow only odd multiples of the least width there
+# (M5.W.3, M6.W.3, M7.W.3), and the next one is five times.
+create_ndr -name clock_double_space -spacing {M5:M7 *2}
+assign_ndr -ndr clock_double_space -all_clocks
+
+# Time against the tree: the port budgets follow the mean clock arrival
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(BACKEND_FLOW_DIR)/test_ports.tcl
+
+# Buffer the scan enable at its port, which the placement's port buffering
+# leaves out under case analysis
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if { [llength [$scan_en_net getITerms]] > 1 } {
+  insert_buffer -net [$scan_en_net getName] -buffer_cell $::env(SCAN_ENABLE_BUFFER) \
+    -buffer_name scan_en_port -net_name scan_en_buffered
+}
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
