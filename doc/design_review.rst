@@ -45,8 +45,9 @@ from ``make model``.
      - serious
      - Recovery never takes a path below 40 ps of setup slack, and the base
        ends at 20% SLVT or less.
-     - recovery report of the base flow, instance count of the first ECO
-       round (both pending)
+     - leakage recovery after routing in ``flow/route_repair.tcl`` (setup
+       floor 40 ps; the routed base ends at +78.6 ps and 0.57% SLVT); the
+       instance count of the first ECO round (pending)
    * - R4
      - The kit's SRAM model ORs a write into the old word. A second sector in
        the same slot reads back a mix of old and new data, and a first write
@@ -84,8 +85,9 @@ from ``make model``.
      - serious
      - Each pair's macros hang one buffer level above its registers on the
        pair's own branch, with a lead of at least 80 ps at TT and 60 ps at FF.
-     - clock tree run, hold at the macro inputs at FF and SS and the count of
-       hold buffers (pending)
+     - clock tree of the routed base (``make clock-report``): least lead
+       87.1 ps at TT and 73.0 ps at FF, hold met at every corner, and no hold
+       buffer on the 2,484 SRAM inputs
    * - R8
      - An 18 um channel with a 2 um halo leaves 14 um rows, and rows that
        narrow beside a macro get no taps. The left arm left a strip of
