@@ -46,9 +46,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 # flow/route_repair.tcl evens out the clock tree to the skew target (late
 # arrivals at the slow corner), repairs hold below the floor, and recovers
 # leakage down to the setup floor. The stock power recovery stays off.
+# The register skew at TT came out as large as the slow corner's late spread,
+# so the target lies 2 ps under the plan's 30 ps.
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
 export RECOVER_POWER         = 0
-export CLOCK_SKEW_TARGET     = 36
+export CLOCK_SKEW_TARGET     = 28
 export ROUTED_HOLD_FLOOR     = 5
 export RECOVERY_SLACK_FLOOR  = 40
 export RECOVERY_SLEW_LIMIT   = 200

@@ -29,9 +29,11 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/ilb.v
 
 # Floorplan
 # L-shaped outline. Die and core are polygons in um, counter-clockwise from
-# the origin. The notch (x 165.24 to 325.08, y 143.1 to 289.98) is left out.
-export DIE_AREA  = 0 0  325.08 0  325.08 143.1  165.24 143.1  165.24 289.98  0 289.98
-export CORE_AREA = 1.08 1.08  324.0 1.08  324.0 142.02  164.16 142.02  164.16 288.9  1.08 288.9
+# the origin. The notch (x 165.24 to 325.08, y 143.1 to 298.89) is left out.
+# The left arm's height gives 48% utilization over the L from the placed area
+# at RTL freeze.
+export DIE_AREA  = 0 0  325.08 0  325.08 143.1  165.24 143.1  165.24 298.89  0 298.89
+export CORE_AREA = 1.08 1.08  324.0 1.08  324.0 142.02  164.16 142.02  164.16 297.81  1.08 297.81
 export PLACE_SITE = asap7sc7p5t
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
