@@ -205,6 +205,30 @@ doc/images/ilb_routed.png: $(FINAL_DIR)/ilb.gds flow/routed_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(FINAL_DIR)/ilb.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
 
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
+# Each Liberty view is written in a session of its own.
+HANDOFF_DIR     = build/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+                  HANDOFF_DB=$(FINAL_DIR)/ilb.odb HANDOFF_SPEF=$(FINAL_DIR)/ilb.spef
+
+.PHONY: handoff
+handoff: $(FINAL_DIR)/ilb.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: timing view at $$corner"; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc \
+	    $(PNR_CMD) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; done
+	$(HANDOFF_ENV) HANDOFF_CORNER=TT HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift.sdc \
+	  $(PNR_CMD) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_DIR)/shift.log; exit 1; }
+	python3 scripts/clip_lef.py $(HANDOFF_DIR)/ilb_box.lef --config flow/config.mk --output $(HANDOFF_DIR)/ilb.lef
+	for view in gds v spef def; do cp $(FINAL_DIR)/ilb.$$view $(HANDOFF_DIR)/ilb.$$view; done
+	rm -f $(HANDOFF_DIR)/*_read.sdc $(HANDOFF_DIR)/ilb_box.lef
+	ls -l $(HANDOFF_DIR)
+
 # Picture of the placed design, and a small copy for the README
 SMALL_PICTURE = doc/images/ilb_small.png
 
