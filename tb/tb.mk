@@ -59,3 +59,22 @@ bench: $(TB_BINARY)
 bench-sim:
 	@test -n "$(SIM_CMD)" || { echo "bench-sim: SIM_CMD is not defined"; exit 1; }
 	$(call tb_run_all,$(SIM_CMD) -Itb --top ilb_tb $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES),$(TB_BUILD)/sim-logs)
+
+# Workload at one write-queue entry, where the specification accepts
+# detector stalls in up to 2% of the cycles
+TB_DEPTH1_BINARY := $(TB_BUILD)/verilator_wq1/Vilb_tb
+TB_DEPTH1_LOG    := $(TB_BUILD)/logs/depth1-workload.log
+
+$(TB_DEPTH1_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(@D)
+	@echo "bench: building with Verilator at WQ_DEPTH 1"
+	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -GWQ_DEPTH=1 -Mdir $(@D) $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) \
+	  > $(TB_BUILD)/verilator_wq1.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator_wq1.log; exit 1; }
+
+.PHONY: bench-depth1
+bench-depth1: $(TB_DEPTH1_BINARY)
+	@mkdir -p $(dir $(TB_DEPTH1_LOG))
+	@$(TB_DEPTH1_BINARY) +test=workload +stall_budget_pct=2 +period_ns=$(TB_PERIOD_NS) > $(TB_DEPTH1_LOG) 2>&1; \
+	status=$$?; grep -E '^FIGURE|stalls' $(TB_DEPTH1_LOG); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(TB_DEPTH1_LOG) && ! grep -q '^BENCH FAIL$$' $(TB_DEPTH1_LOG); then \
+	  echo "bench-depth1: pass"; else echo "bench-depth1: FAIL ($(TB_DEPTH1_LOG))"; exit 1; fi
