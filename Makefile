@@ -272,3 +272,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 	@echo "ci: every step passed"
+
+# Raised revision by timing ECO
+include eco/eco.mk

@@ -20,21 +20,21 @@ early: $$(EARLY_INPUT)
 	@echo "early: constraints and taps on $(EARLY_INPUT)"
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# The whole sign-off: the command on the routed design, then the project's
-# own checks of the targets that it does not measure. Every step runs, and
-# the target fails if any of them fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off: the command on the routed base, the project's own
+# checks of the targets that it does not measure, then the raised revision's
+# ECO, its equivalence and its sign-off. Every step runs, and the target
+# fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    ?= place clock-report slvt-share scan-shift reset-x bench stall-figure
+SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure eco-equiv signoff-raised
 
 signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds
-	@echo "signoff: every check on the routed design"
+	@echo "signoff: every check on the routed base and the raised revision"
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb || { status=1; failed="signoff"; }; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: own check $$check"; \
+	for check in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: the command and every own check passed"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; \
 	else echo "signoff: failed:$$failed"; fi; \
 	exit $$status

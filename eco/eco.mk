@@ -1,0 +1,46 @@
+# Raised revision: timing ECO on the routed base database
+
+ECO_PERIOD        ?= 909.0
+ECO_SETUP_MARGIN  ?= 10
+ECO_HOLD_MARGIN   ?= 0
+ECO_VARIANT       := raised
+ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(ECO_VARIANT)
+ECO_DIR            = build/eco
+ECO_FILL_CELLS    := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/backend.mk)
+
+# Round 1 starts from the frozen base database and its extracted wires
+ECO_INPUTS = $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.spef $(FLOW_SDC) eco/round.tcl eco/eco.mk
+
+.PHONY: eco
+eco: $(ECO_DIR)/ilb.gds
+
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	$(call update_stamp,eco period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN))
+
+$(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
+	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(ECO_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
+	@echo "eco: round 1 at $(ECO_PERIOD) ps"
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_START_DB=$(FINAL_DIR)/ilb.odb ECO_START_SPEF=$(FINAL_DIR)/ilb.spef ECO_SDC=$(FLOW_SDC) \
+	ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT_DIR=$(ECO_DIR)/reports \
+	ECO_RECORD=$(ECO_DIR)/round1.csv FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(PNR_CMD) -threads $(NUM_CORES) -exit eco/round.tcl > $(ECO_DIR)/round1.log 2>&1 || \
+	  { tail -n 30 $(ECO_DIR)/round1.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/round1.log
+	@echo "eco: final report and GDS of the raised database"
+	$(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/route_config.mk) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	for view in odb def v spef; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_DIR)/ilb.$$view; done
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Equivalence of the raised netlist with the RTL, after every round
+.PHONY: eco-equiv signoff-raised
+eco-equiv: $(ECO_DIR)/ilb.gds
+	$(MAKE) --no-print-directory equiv EQCHECK_NETLIST=$(ECO_DIR)/ilb.v EQCHECK_DIR=build/eqcheck_raised
+
+# Sign-off of the raised revision
+signoff-raised: $(ECO_DIR)/ilb.gds
+	@echo "signoff-raised: every check on the raised database"
+	signoff run signoff/ilb_raised.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb_raised

@@ -1,0 +1,30 @@
+# Interleave buffer sign-off, raised revision
+
+include = ["signoff/ilb.limits.toml", "signoff/ilb_common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/syn/ilb.v"
+def = "build/eco/ilb.def"
+gds = "build/eco/ilb.gds"
+
+# Modes
+# The raised revision runs the core clock at 909.0 ps. The port budgets
+# follow the period, and the setup uncertainty stays at the base's 28.3 ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "909.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Frozen against the base database
+# The ECO may size, swap Vt, buffer and move cells. Function, ports, pins,
+# outline, clock tree and the M8 and M9 supply grid stay as they are.
+[frozen]
+start = "build/final/ilb.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+reason = "the raised revision is a timing ECO on the frozen base database"
