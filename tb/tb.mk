@@ -61,14 +61,23 @@ bench-sim:
 	$(call tb_run_all,$(SIM_CMD) -Itb --top ilb_tb $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES),$(TB_BUILD)/sim-logs)
 
 # Workload at one write-queue entry, where the specification accepts
-# detector stalls in up to 2% of the cycles
-TB_DEPTH1_BINARY := $(TB_BUILD)/verilator_wq1/Vilb_tb
+# detector stalls in up to 2% of the cycles. The bench may not override the
+# design's parameters, so this build compiles a copy of the top with the
+# depth's default set to 1.
+TB_DEPTH1_DIR    := $(TB_BUILD)/verilator_wq1
+TB_DEPTH1_BINARY := $(TB_DEPTH1_DIR)/Vilb_tb
+TB_DEPTH1_TOP    := $(TB_DEPTH1_DIR)/ilb.sv
+TB_DEPTH1_RTL     = $(patsubst rtl/ilb.sv,$(TB_DEPTH1_TOP),$(TB_RTL))
 TB_DEPTH1_LOG    := $(TB_BUILD)/logs/depth1-workload.log
 
-$(TB_DEPTH1_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL)
+$(TB_DEPTH1_TOP): rtl/ilb.sv
 	@mkdir -p $(@D)
+	@sed -E 's/^( *parameter int WQ_DEPTH *= *)[0-9]+/\11/' $< > $@
+	@grep -Eq '^ *parameter int WQ_DEPTH *= *1,' $@ || { echo "bench-depth1: no WQ_DEPTH default in $<"; rm -f $@; exit 1; }
+
+$(TB_DEPTH1_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL) $(TB_DEPTH1_TOP)
 	@echo "bench: building with Verilator at WQ_DEPTH 1"
-	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -GWQ_DEPTH=1 -Mdir $(@D) $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) \
+	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $(TB_DEPTH1_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) \
 	  > $(TB_BUILD)/verilator_wq1.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator_wq1.log; exit 1; }
 
 .PHONY: bench-depth1
