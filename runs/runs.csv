@@ -10,3 +10,10 @@ place_wq3,3,place,63.4,0.0,21.0,0.099,,8482.2
 cts_route_first,2,route,121.4,0.0,-3.5,157,,8452.2
 cts_route_base_wq2,2,route,51.1,0.0,7.6,20,334,8285.3
 cts_route_base,3,route,78.6,0.0,6.5,34,341,9874.2
+clock_tuning_28,3,route,94.0,0.0,8.7,,,
+clock_branch_centre,3,route,48.7,0.0,5.7,,,
+clock_buffer_distance,3,cts,,,,,,
+clock_max_skew,3,cts,,,,,,
+signoff_frozen_first,3,signoff,,,,,,
+port_buffers,3,route,71.2,0.0,10.5,,,
+signoff_frozen,3,signoff,103.3,0.0,10.1,,0,9867.2
