@@ -46,8 +46,8 @@ from ``make model``.
      - Recovery never takes a path below 40 ps of setup slack, and the base
        ends at 20% SLVT or less.
      - leakage recovery after routing in ``flow/route_repair.tcl`` (setup
-       floor 40 ps; the routed base ends at +78.6 ps and 0.57% SLVT); the
-       instance count of the first ECO round (pending)
+       floor 40 ps; the routed base signs off at +103.3 ps with 1.68% SLVT);
+       the first ECO round at 909.0 ps touches 0 instances (``make eco``)
    * - R4
      - The kit's SRAM model ORs a write into the old word. A second sector in
        the same slot reads back a mix of old and new data, and a first write
@@ -86,8 +86,8 @@ from ``make model``.
      - Each pair's macros hang one buffer level above its registers on the
        pair's own branch, with a lead of at least 80 ps at TT and 60 ps at FF.
      - clock tree of the routed base (``make clock-report``): least lead
-       87.1 ps at TT and 73.0 ps at FF, hold met at every corner, and no hold
-       buffer on the 2,484 SRAM inputs
+       88.4 ps at TT and 70.6 ps at FF, hold met at every corner, and no hold
+       buffer on the 2,484 SRAM input bits
    * - R8
      - An 18 um channel with a 2 um halo leaves 14 um rows, and rows that
        narrow beside a macro get no taps. The left arm left a strip of
@@ -114,9 +114,9 @@ from ``make model``.
      - minor
      - ``det_llr_ready`` follows only the gather's two buffers, and the LLR
        queues' credits stay inside the block.
-     - ``model/murphi/bank_pair.m`` at depth 1 (passes: no overflow). A
-       workload run at ``WQ_DEPTH = 1`` is not run, because the bench cannot
-       set the depth (open)
+     - ``model/murphi/bank_pair.m`` at depth 1 (passes: no overflow), and
+       ``make bench-depth1``, the workload at ``WQ_DEPTH`` 1 against a stall
+       budget of 2% (passes: 0 stall cycles in 120,137)
    * - R11
      - An APB reset alone left the core on the control values that were
        written before it, while the registers show the defaults.
@@ -129,8 +129,8 @@ from ``make model``.
      - minor
      - The arms' widths follow the rows of pairs and their heights the
        measured area. The outline is fixed at RTL freeze.
-     - floorplan check of utilization over the L (passes at 49.0% on the
-       trial outline; the outline at freeze is pending)
+     - floorplan check of utilization over the L (passes at 48.0% on the
+       frozen outline)
    * - S1
      - Four slots are free and the block offers a new-sector pass, but the
        detector has no new sector. The offered beat must stay until taken, so

@@ -116,31 +116,53 @@ block.
 
 The block is held to a static IR drop of 3% per rail, measured from its own
 M9 pins at TT with 3 mW in each SRAM macro. In a hierarchy the limit is shared
-out between the levels, because their drops add. The block's grid is designed
-for half of the limit, and the chip's drop down to the block's pins must fit in
-the other half. The block's power and drop are estimates until the power run
-on the routed netlist.
+out between the levels, because their drops add. The block's grid was
+designed for half of the limit. Sign-off on the routed base measures 114.2 mW
+and a drop of 1.85% (12.9 mV) inside the block, so the chip's drop down to the
+block's pins must stay under 1.15% (8.1 mV). Both figures are estimates,
+because the SRAM's Liberty has a typical view only and its power is taken at
+3 mW a macro.
 
 Views
 -----
 
-The Makefile builds these views from the routed database of each revision.
+``make handoff`` writes these views of the routed base database into
+``build/handoff``. The raised revision's database is the same layout (see
+:doc:`spec`, Raised revision), so the views serve both revisions, and only
+the SDC's core period differs.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - LEF
-     - outline with the notch, pins, routing obstructions on M1 to M7, and the
-       supply pins on M8 and M9
+     - ``ilb.lef``
+     - bounding box, pins, the supply pins on M8 and M9, and obstructions on
+       every layer that the block uses, clipped to the L so that the notch
+       stays free
    * - Liberty
-     - one timing model for each corner (SS, TT, FF), each written on its own
+     - ``ilb_SS.lib``, ``ilb_TT.lib``, ``ilb_FF.lib``
+     - one timing model for each corner, each written in a session of its
+       own, with the clock insertion delay of each clock pin
    * - Netlist
+     - ``ilb.v``
      - Verilog of the routed block, with scan
    * - SPEF
+     - ``ilb.spef``
      - parasitics of the routed block
    * - SDC
-     - the constraints of modes ``func`` and ``shift``
-   * - GDS
+     - ``ilb_func.sdc``, ``ilb_shift.sdc``
+     - the constraints of modes ``func`` and ``shift``, with the port
+       delays worked out
+   * - GDS and DEF
+     - ``ilb.gds``, ``ilb.def``
      - the layout
+
+The timing models are written from the constraints without the port driving
+cell, because a model would count that cell's delay into every input arc
+and the chip's own drivers take its place. The LEF's size is the bounding
+box. Its obstructions cover the L only, and the block has no shape in the
+notch, so the calibration block can be placed there without a blockage of
+its own.

@@ -440,7 +440,11 @@ give ``h = 142.1`` and ``n = 146.6`` um, rounded up to 143 and 147 um.
 Utilization counts standard cells, taps and macros over the L.
 
 These figures are the first outline. The outline is fixed at RTL freeze from
-the measured placed area, at 48% utilization with the same arm widths.
+the measured placed area, at 48% utilization with the same arm widths. The
+frozen outline's left arm is 8.91 um taller: the bounding box is 325.08 x
+298.89 um, the notch 159.84 x 155.79 um (25.6% of the box), and the die
+72,262 um2 (run record of the RTL freeze). The drawing below shows the first
+outline.
 
 .. code-block:: text
 
@@ -541,7 +545,7 @@ Power grid
      -
    * - M8
      - horizontal top mesh, block pins
-     - 1.6 um
+     - 0.544 um
      - 21.6 um
    * - M9
      - vertical top mesh, block pins
@@ -550,7 +554,9 @@ Power grid
 
 The M5 pitch follows from the static IR limit of 3% per rail. The figures
 below are an estimate until the power run on the routed netlist gives the
-activity.
+activity. M8 is narrower than M9 because the grid's via stacks from M5 to M8
+draw an M6 pad as tall as the M8 strap is wide, and the kit allows M6 shapes
+at most 0.64 um tall (rule M6.W.2).
 
 Power. The 18 macros are taken at 3 mW each, 54 mW. The logic is estimated at
 about 40 mW at 1.06 GHz and 0.70 V (TT).
@@ -590,7 +596,7 @@ pins adds to the block's own, so the block is designed for half of it,
 Drop. The resistances are the kit's. The rails are M1 (70.4 ohm/um) and M2
 (46.2 ohm/um) in parallel, 27.9 ohm/um. M5 has 19.3 ohm/um at its minimum width
 of 0.024 um, so 3.86 ohm/um at 0.12 um. M8 and M9 are taken at 0.4 ohm/sq,
-0.25 ohm/um at 1.6 um. A cut has 17.2 ohm (V1 to V3), 11.8 ohm (V4 and V5),
+0.735 ohm/um for M8 at 0.544 um and 0.25 ohm/um for M9 at 1.6 um. A cut has 17.2 ohm (V1 to V3), 11.8 ohm (V4 and V5),
 8.2 ohm (V6 and V7) or 6.3 ohm (V8). A strap of resistance ``r`` per um that
 collects a current ``i`` per um between two feed points ``L`` apart drops
 ``i * r * L^2 / 8`` at its middle.
@@ -615,14 +621,14 @@ collects a current ``i`` per um between two feed points ``L`` apart drops
      - J x 5.4 um x 21.6 um = 362 uA, through (11.8 + 8.2 + 8.2) ohm / 4
      - 2.55 mV
    * - M8 strap between M9 straps
-     - J x 21.6 um x 0.25 ohm/um x 21.6\ :sup:`2` / 8
-     - 0.98 mV
-   * - Vias M8 to M9, 196 cuts
-     - J x 21.6 um x 21.6 um = 1.45 mA, through 6.3 ohm / 196
-     - 0.05 mV
+     - J x 21.6 um x 0.735 ohm/um x 21.6\ :sup:`2` / 8
+     - 2.87 mV
+   * - Vias M8 to M9, 4 x 14 cuts
+     - J x 21.6 um x 21.6 um = 1.45 mA, through 6.3 ohm / 56
+     - 0.16 mV
    * - Total
      -
-     - 7.9 mV (1.13%)
+     - 9.9 mV (1.42%)
 
 The M5 straps take the largest share. Given 4 mV of the budget, their pitch
 must be at most 4 mV / (J x 3.86 ohm/um x 21.6\ :sup:`2` / 8) = 5.7 um, and
@@ -758,11 +764,31 @@ stay as they are, so that make still rebuilds the base database, and the ECO
 is a script on that database with a sign-off configuration of its own and a
 table of what is frozen.
 
+``make eco`` runs the rounds (``eco/round.tcl``). A round reads the routed
+database and its extracted wires at the slow and the fast corner, reads the
+constraints at 909.0 ps, and repairs only where setup slack is under 10 ps
+or hold slack is negative. It then routes the changed nets again, counts the
+cells that it added, resized, moved or removed against its start, and hands
+the database to the flow's final report and GDS merge. ``make eco-equiv``
+proves the raised netlist equal to the RTL, and ``make signoff-raised`` runs
+sign-off on it with ``signoff/ilb_raised.toml``, which holds the same limits
+and freezes ports, pins, outline, function, clock tree and the M8 and M9
+grid against the base database.
+
+Because leakage recovery kept 40 ps of setup slack, the first round finds
+the raised clock met at both corners and touches no cell, and the raised
+database is the base database. Sign-off's check of what is frozen refuses a
+final layout that equals its start, so that item stays open as a fault of
+the command, and the round's count of touched cells stands in for it.
+
 Sign-off
 --------
 
 The block is one level, ``ilb``, configured in ``signoff/ilb.toml`` with the
-locked limits in ``signoff/ilb.limits.toml``.
+locked limits in ``signoff/ilb.limits.toml``. The raised revision has its own
+configuration, ``signoff/ilb_raised.toml``, with the same limits, and both
+include the settings that they share from ``signoff/ilb_common.toml``. Since
+the block has one level, its flat timing is the sign-off timing.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +894,13 @@ The workload run prints two figures, which sign-off holds to their goals.
      - most cycles from the first to the last beat of a codeword read while
        ``dec_rd_ready`` is held high
      - 144
+
+``make bench-depth1`` builds the bench with ``WQ_DEPTH`` 1 and runs the
+workload with ``+stall_budget_pct=2``, which counts detector stalls against
+2% of the run's cycles in place of failing on the first one. It gave 0 stall
+cycles in 120,137 cycles, with one queue entry in use at most. The workload's
+traffic never fills a queue, so this run does not show how close a depth of
+one comes to the budget, and no run has yet seen the budget check fail.
 
 The other findings are covered by the protocol models, which run with ``make
 model`` outside CI, and by runs of the flow.
