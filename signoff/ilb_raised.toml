@@ -20,6 +20,12 @@ vars = { CORE_PERIOD = "909.0" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power over the sustained part of the workload run, at the raised clock
+[power]
+workload = "+test=workload +period_ns=0.909"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # Frozen against the base database
 # The ECO may size, swap Vt, buffer and move cells. Function, ports, pins,
 # outline, clock tree and the M8 and M9 supply grid stay as they are.
