@@ -895,8 +895,9 @@ The workload run prints two figures, which sign-off holds to their goals.
        ``dec_rd_ready`` is held high
      - 144
 
-``make bench-depth1`` builds the bench with ``WQ_DEPTH`` 1 and runs the
-workload with ``+stall_budget_pct=2``, which counts detector stalls against
+``make bench-depth1`` builds the bench on a copy of the top whose
+``WQ_DEPTH`` default is 1 (the bench may not override the design's
+parameters) and runs the workload with ``+stall_budget_pct=2``, which counts detector stalls against
 2% of the run's cycles in place of failing on the first one. It gave 0 stall
 cycles in 120,137 cycles, with one queue entry in use at most. The workload's
 traffic never fills a queue, so this run does not show how close a depth of
