@@ -17,3 +17,6 @@ clock_max_skew,3,cts,,,,,,
 signoff_frozen_first,3,signoff,,,,,,
 port_buffers,3,route,71.2,0.0,10.5,,,
 signoff_frozen,3,signoff,103.3,0.0,10.1,,0,9867.2
+eco_raised_round1,3,eco,36.9,0.0,10.5,,,
+signoff_raised_first,3,signoff,69.0,0.0,10.1,,0,9867.2
+signoff_raised,3,signoff,69.0,0.0,10.1,,0,9867.2

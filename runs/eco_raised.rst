@@ -1,0 +1,73 @@
+Raised revision, ECO round 1
+============================
+
+``make eco`` ran round 1 of the timing ECO on the signed-off base database
+(run record of the sign-off on the frozen outline), at 909.0 ps. The round
+times both corners on the base's extracted wires and repairs only below
+10 ps of setup slack or 0 of hold.
+
+::
+
+  eco: round 1 at 909.0 ps on build/final/ilb.odb
+  eco: before round 1: setup WNS 36.9 ps, TNS 0.0 ps, hold WNS 10.5 ps, TNS 0.0 ps
+  eco: round 1 touched 0 of 77340 cells (0.00%): 0 added, 0 resized, 0 moved, 0 removed
+
+The worst path at 909.0 ps ends at the write data of the extrinsic SRAM of
+pair 3 (``wd_in[64]``), with 36.9 ps of slack in the round's own timing. This
+is the margin that the base's leakage recovery kept: it never takes a path
+below 40 ps of setup slack at 943.3 ps (finding R3). The round therefore
+changed nothing, and the raised database is the base database with its own
+final report and GDS.
+
+=======  ===========  ========  ===========  ========  ================
+Round    Setup WNS    TNS       Hold WNS     TNS       Cells touched
+=======  ===========  ========  ===========  ========  ================
+1        +36.9 ps     0         +10.5 ps     0         0 of 77,340
+=======  ===========  ========  ===========  ========  ================
+
+These are the round's own figures, at the slow corner for setup and the
+fast corner for hold, on the flow's extraction. Sign-off's figures for the
+raised database follow.
+
+Equivalence
+-----------
+
+``make eco-equiv`` proved the raised netlist equal to the RTL, with the
+scan outputs taken off and ``scan_en`` at 0::
+
+  Verdict: EQUIVALENT (exit 0)
+
+Sign-off at 909.0 ps
+--------------------
+
+``make signoff-raised SIGNOFF_FLAGS=--record`` ran the whole sign-off on
+the raised database with ``signoff/ilb_raised.toml``. A first run failed
+power and drop only because the workload ran at 943.3 ps while the mode
+signs off 909.0 ps; the raised configuration now gives the workload
+``+period_ns=0.909``, and the second run is the one below.
+
+::
+
+  OPEN  frozen       0 of 1 items passed, 47 s
+  PASS  slack        45 of 45 items passed, 1815 s
+  PASS  power        4 of 4 items passed, 1857 s
+  PASS  ir           2 of 2 items passed, 2645 s
+  PASS  drc          3 of 3 items passed, 3250 s
+  SIGNOFF OPEN ilb_raised (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  =============  =============  =============
+Figure, ``func``            SS             TT             FF
+==========================  =============  =============  =============
+Setup WNS                   +69.0 ps       +195.2 ps      +251.8 ps
+Hold WNS                    +24.4 ps       +15.9 ps       +10.1 ps
+==========================  =============  =============  =============
+
+TNS is 0 in both modes, and shift mode is as in the base. Power is
+116.4 mW at TT and the drop 1.88% (13.2 mV). DRC, LVS, routing and the
+other layout checks pass on the same layout as the base.
+
+The frozen check stops with "frozen.start is the final layout itself",
+because the round left the database as it was. It stands in the pending
+list as a fault of the command, and the round's count of touched cells
+stands in for it. With that one item open, the raised revision is not
+signed off.
