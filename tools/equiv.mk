@@ -3,10 +3,11 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-# Netlists of the build, WQ_DEPTH variants included
-EQCHECK_NETLIST ?= $(or $(PLACED_V),build/flow/ilb_placed.v)
+# Netlists of the build, WQ_DEPTH variants included; EQUIV_NETLIST and
+# EQUIV_DIR name another netlist and folder
+EQCHECK_NETLIST ?= $(or $(EQUIV_NETLIST),$(PLACED_V),build/flow/ilb_placed.v)
 EQCHECK_SYNTH   ?= $(or $(SYN_DIR),build/syn)/ilb.v
-EQCHECK_DIR     ?= build/eqcheck$(VARIANT)
+EQCHECK_DIR     ?= $(or $(EQUIV_DIR),build/eqcheck$(VARIANT))
 EQCHECK_DEPTH    = $(or $(WQ_DEPTH),2)
 
 # RTL as design.json lists it
