@@ -38,7 +38,7 @@ $(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
 # Equivalence of the raised netlist with the RTL, after every round
 .PHONY: eco-equiv signoff-raised
 eco-equiv: $(ECO_DIR)/ilb.gds
-	$(MAKE) --no-print-directory equiv EQCHECK_NETLIST=$(ECO_DIR)/ilb.v EQCHECK_DIR=build/eqcheck_raised
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/ilb.v EQUIV_DIR=build/equiv_raised
 
 # Sign-off of the raised revision
 signoff-raised: $(ECO_DIR)/ilb.gds

@@ -33,9 +33,9 @@ Equivalence
 -----------
 
 ``make eco-equiv`` proved the raised netlist equal to the RTL, with the
-scan outputs taken off and ``scan_en`` at 0::
-
-  Verdict: EQUIVALENT (exit 0)
+scan outputs taken off and ``scan_en`` at 0, and the 18 SRAMs compared at
+their pins. Sign-off's ``equiv`` and ``rtl`` checks of the raised run pass
+too.
 
 Sign-off at 909.0 ps
 --------------------
