@@ -229,6 +229,9 @@ handoff: $(FINAL_DIR)/ilb.gds
 	rm -f $(HANDOFF_DIR)/*_read.sdc $(HANDOFF_DIR)/ilb_box.lef
 	ls -l $(HANDOFF_DIR)
 
+# Comparison of the hand-off views with the block
+-include scripts/views.mk
+
 # Picture of the placed design, and a small copy for the README
 SMALL_PICTURE = doc/images/ilb_small.png
 
