@@ -2,7 +2,7 @@
 
 TB_BUILD     := build/tb
 TB_BINARY    := $(TB_BUILD)/verilator/Vilb_tb
-TB_SOURCES   := tb/ilb_tb.sv
+TB_SOURCES   := tb/ilb_tb.sv tb/ilb_tb_checks.sv
 TB_INCLUDES  := $(wildcard tb/*.svh)
 TB_MODELS    := tb/models/fakeram_256x128.sv tb/asap7_icg_lvt.sv tb/asap7_ao22_lvt.sv
 TB_CELLS      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -19,6 +19,11 @@ TB_RUNS ?= test=workload test=stragglers test=prefetch_load test=backpressure te
 TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                       --timescale 1ns/1ps -Itb --top-module ilb_tb -j $(TB_THREADS)
 
+# Sign-off's bench is tb/ilb_tb.sv alone and judges the design by its ports.
+# These runs add the checks that tb/ilb_tb_checks.sv binds into the design,
+# and the plusarg makes a run fail if it finds any of them missing.
+TB_CHECK_ARGS := +bound_checks
+
 # Run every entry of TB_RUNS with COMMAND, one log each, and close with the count.
 # Arguments: command, log folder
 define tb_run_all
@@ -28,7 +33,7 @@ define tb_run_all
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(2)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  $(1) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(1) $$args $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
@@ -83,7 +88,7 @@ $(TB_DEPTH1_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL) $(TB_DE
 .PHONY: bench-depth1
 bench-depth1: $(TB_DEPTH1_BINARY)
 	@mkdir -p $(dir $(TB_DEPTH1_LOG))
-	@$(TB_DEPTH1_BINARY) +test=workload +stall_budget_pct=2 +period_ns=$(TB_PERIOD_NS) > $(TB_DEPTH1_LOG) 2>&1; \
+	@$(TB_DEPTH1_BINARY) +test=workload +stall_budget_pct=2 $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_DEPTH1_LOG) 2>&1; \
 	status=$$?; grep -E '^FIGURE|stalls' $(TB_DEPTH1_LOG); \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(TB_DEPTH1_LOG) && ! grep -q '^BENCH FAIL$$' $(TB_DEPTH1_LOG); then \
 	  echo "bench-depth1: pass"; else echo "bench-depth1: FAIL ($(TB_DEPTH1_LOG))"; exit 1; fi
