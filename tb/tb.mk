@@ -92,3 +92,48 @@ bench-depth1: $(TB_DEPTH1_BINARY)
 	status=$$?; grep -E '^FIGURE|stalls' $(TB_DEPTH1_LOG); \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(TB_DEPTH1_LOG) && ! grep -q '^BENCH FAIL$$' $(TB_DEPTH1_LOG); then \
 	  echo "bench-depth1: pass"; else echo "bench-depth1: FAIL ($(TB_DEPTH1_LOG))"; exit 1; fi
+
+# Cases of the bound checks
+# Each case copies one RTL file with a fault that only a bound check can see,
+# and the bench must fail on it with that check's message. The simulator
+# starts every register unknown, so a register that misses its reset shows at
+# the first edge of reset even without traffic to carry a value into it.
+TB_CASE_DIR := $(TB_BUILD)/cases
+TB_CASES    := sync_bypass reset_dropped
+
+# Bypass of every synchronizer selected in functional mode
+$(TB_CASE_DIR)/sync_bypass/ilb_sync.sv: rtl/ilb_sync.sv
+	@mkdir -p $(@D)
+	@sed "s/\.A1 (scan_mode)/.A1 (1'b1)/" $< > $@
+	@test "$$(grep -c "A1 (1'b1)" $@)" -eq 1 || { echo "bench case sync_bypass: no bypass select in $<"; rm -f $@; exit 1; }
+
+# First prefetch return flag without its reset
+$(TB_CASE_DIR)/reset_dropped/ilb_det_port.sv: rtl/ilb_det_port.sv
+	@mkdir -p $(@D)
+	@sed "s/return_valid_1 <= 1'b0;/return_valid_1 <= prefetch_granted;/" $< > $@
+	@test "$$(grep -c 'return_valid_1 <= prefetch_granted;' $@)" -eq 2 || \
+	  { echo "bench case reset_dropped: no reset of return_valid_1 in $<"; rm -f $@; exit 1; }
+
+# Run the bench on the RTL with one file replaced; it must fail with the message.
+# Arguments: case, RTL file, test, message
+define tb_case
+	@echo "bench case $(1): expecting '$(4)'"
+	@mkdir -p $(TB_CASE_DIR)
+	@$(SIM_CMD) -Itb --top ilb_tb $(patsubst $(2),$(TB_CASE_DIR)/$(1)/$(notdir $(2)),$(TB_RTL)) $(TB_MODELS) \
+	  -v $(TB_CELLS) $(TB_SOURCES) +test=$(3) $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_CASE_DIR)/$(1).log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(TB_CASE_DIR)/$(1).log && ! grep -q '^BENCH FAIL$$' $(TB_CASE_DIR)/$(1).log; then \
+	  echo "bench case $(1): the bench passed a bad input"; exit 1; fi
+	@grep -Eq '$(4)' $(TB_CASE_DIR)/$(1).log || \
+	  { echo "bench case $(1): failed without '$(4)'"; grep -m 5 '^ERROR' $(TB_CASE_DIR)/$(1).log; exit 1; }
+	@echo "bench case $(1): failed as expected"
+endef
+
+.PHONY: bench-cases
+
+bench-cases: $(TB_CASE_DIR)/sync_bypass/ilb_sync.sv $(TB_CASE_DIR)/reset_dropped/ilb_det_port.sv
+	@test -n "$(SIM_CMD)" || { echo "bench-cases: SIM_CMD is not defined"; exit 1; }
+	$(call tb_case,sync_bypass,rtl/ilb_sync.sv,apb_regs,^ERROR .*: synchronizer u_apb_regs\.u_[a-z_]+_sync\.u_bypass output)
+	$(call tb_case,reset_dropped,rtl/ilb_det_port.sv,apb_regs,^ERROR .*: detector port u_det_port: )
+
+# The bench's cases run with the cases of the project's other checks.
+checks-selftest: bench-cases
