@@ -11,10 +11,11 @@ TB_PERIOD_NS ?= 0.9433
 TB_THREADS   ?= 4
 VERILATOR    ?= verilator
 
-# The same runs as the sign-off configuration, with commas between plusargs
+# The sign-off configuration's runs, with commas between plusargs, and the
+# write-queue load run, which its limit of twelve runs leaves out
 TB_RUNS ?= test=workload test=stragglers test=prefetch_load test=backpressure test=complement \
            test=core_reset test=apb_reset test=wr_errors test=iter_cap test=apb_regs \
-           test=single_sector test=backpressure,seed=2
+           test=single_sector test=backpressure,seed=2 test=queue_load
 
 TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                       --timescale 1ns/1ps -Itb --top-module ilb_tb -j $(TB_THREADS)
