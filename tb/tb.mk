@@ -25,12 +25,13 @@ TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZER
 # and the plusarg makes a run fail if it finds any of them missing.
 TB_CHECK_ARGS := +bound_checks
 
-# Run every entry of TB_RUNS with COMMAND, one log each, and close with the count.
-# Arguments: command, log folder
+# Run every entry of TB_RUNS, or of a list given, with COMMAND, one log each,
+# and close with the count.
+# Arguments: command, log folder, runs
 define tb_run_all
 	@mkdir -p $(2); \
 	passed=0; failed=0; \
-	for run in $(TB_RUNS); do \
+	for run in $(or $(3),$(TB_RUNS)); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(2)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
@@ -66,33 +67,35 @@ bench-sim:
 	@test -n "$(SIM_CMD)" || { echo "bench-sim: SIM_CMD is not defined"; exit 1; }
 	$(call tb_run_all,$(SIM_CMD) -Itb --top ilb_tb $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES),$(TB_BUILD)/sim-logs)
 
-# Workload at one write-queue entry, where the specification accepts
-# detector stalls in up to 2% of the cycles. The bench may not override the
-# design's parameters, so this build compiles a copy of the top with the
-# depth's default set to 1.
-TB_DEPTH1_DIR    := $(TB_BUILD)/verilator_wq1
-TB_DEPTH1_BINARY := $(TB_DEPTH1_DIR)/Vilb_tb
-TB_DEPTH1_TOP    := $(TB_DEPTH1_DIR)/ilb.sv
-TB_DEPTH1_RTL     = $(patsubst rtl/ilb.sv,$(TB_DEPTH1_TOP),$(TB_RTL))
-TB_DEPTH1_LOG    := $(TB_BUILD)/logs/depth1-workload.log
+# Runs at each write-queue depth. The bench may not override the design's
+# parameters, so each depth builds a copy of the top with the default of
+# WQ_DEPTH changed. The workload runs against the stall budget that the
+# specification gives depth 1, and the queue load run reports the peak of
+# every queue and the detector's stall cycles.
+TB_DEPTHS       := 1 2 3
+TB_DEPTH_RUNS   := test=workload test=queue_load
+TB_DEPTH_BUDGET := 2
 
-$(TB_DEPTH1_TOP): rtl/ilb.sv
+# Keep each depth's copy of the top, which make would delete as an intermediate
+.SECONDARY: $(foreach depth,$(TB_DEPTHS),$(TB_BUILD)/verilator_wq$(depth)/ilb.sv)
+
+$(TB_BUILD)/verilator_wq%/ilb.sv: rtl/ilb.sv
 	@mkdir -p $(@D)
-	@sed -E 's/^( *parameter int WQ_DEPTH *= *)[0-9]+/\11/' $< > $@
-	@grep -Eq '^ *parameter int WQ_DEPTH *= *1,' $@ || { echo "bench-depth1: no WQ_DEPTH default in $<"; rm -f $@; exit 1; }
+	@sed -E 's/^( *parameter int WQ_DEPTH *= *)[0-9]+/\1$*/' $< > $@
+	@grep -Eq '^ *parameter int WQ_DEPTH *= *$*,' $@ || { echo "bench-depth$*: no WQ_DEPTH default in $<"; rm -f $@; exit 1; }
 
-$(TB_DEPTH1_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL) $(TB_DEPTH1_TOP)
-	@echo "bench: building with Verilator at WQ_DEPTH 1"
-	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $(TB_DEPTH1_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) \
-	  > $(TB_BUILD)/verilator_wq1.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator_wq1.log; exit 1; }
+$(TB_BUILD)/verilator_wq%/Vilb_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS) $(TB_RTL) $(TB_BUILD)/verilator_wq%/ilb.sv
+	@echo "bench: building with Verilator at WQ_DEPTH $*"
+	@$(VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $(patsubst rtl/ilb.sv,$(@D)/ilb.sv,$(TB_RTL)) $(TB_MODELS) \
+	  -v $(TB_CELLS) $(TB_SOURCES) > $(TB_BUILD)/verilator_wq$*.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator_wq$*.log; exit 1; }
 
-.PHONY: bench-depth1
-bench-depth1: $(TB_DEPTH1_BINARY)
-	@mkdir -p $(dir $(TB_DEPTH1_LOG))
-	@$(TB_DEPTH1_BINARY) +test=workload +stall_budget_pct=2 $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_DEPTH1_LOG) 2>&1; \
-	status=$$?; grep -E '^FIGURE|stalls' $(TB_DEPTH1_LOG); \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(TB_DEPTH1_LOG) && ! grep -q '^BENCH FAIL$$' $(TB_DEPTH1_LOG); then \
-	  echo "bench-depth1: pass"; else echo "bench-depth1: FAIL ($(TB_DEPTH1_LOG))"; exit 1; fi
+.PHONY: bench-depths $(addprefix bench-depth,$(TB_DEPTHS))
+
+$(addprefix bench-depth,$(TB_DEPTHS)): bench-depth%: $(TB_BUILD)/verilator_wq%/Vilb_tb
+	@echo "bench-depth$*: WQ_DEPTH $*, detector stall budget $(TB_DEPTH_BUDGET)%"
+	$(call tb_run_all,$< +stall_budget_pct=$(TB_DEPTH_BUDGET),$(TB_BUILD)/logs/depth$*,$(TB_DEPTH_RUNS))
+
+bench-depths: $(addprefix bench-depth,$(TB_DEPTHS))
 
 # Cases of the bound checks
 # Each case copies one RTL file with a fault that only a bound check can see,
