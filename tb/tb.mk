@@ -97,13 +97,12 @@ $(addprefix bench-depth,$(TB_DEPTHS)): bench-depth%: $(TB_BUILD)/verilator_wq%/V
 
 bench-depths: $(addprefix bench-depth,$(TB_DEPTHS))
 
-# Cases of the bound checks
-# Each case copies one RTL file with a fault that only a bound check can see,
-# and the bench must fail on it with that check's message. The simulator
+# Cases of the bench's own checks
+# Each case copies one RTL file with a fault that a check of the bench must
+# see, and the bench must fail on it with that check's message. The simulator
 # starts every register unknown, so a register that misses its reset shows at
 # the first edge of reset even without traffic to carry a value into it.
 TB_CASE_DIR := $(TB_BUILD)/cases
-TB_CASES    := sync_bypass reset_dropped
 
 # Bypass of every synchronizer selected in functional mode
 $(TB_CASE_DIR)/sync_bypass/ilb_sync.sv: rtl/ilb_sync.sv
@@ -118,8 +117,22 @@ $(TB_CASE_DIR)/reset_dropped/ilb_det_port.sv: rtl/ilb_det_port.sv
 	@test "$$(grep -c 'return_valid_1 <= prefetch_granted;' $@)" -eq 2 || \
 	  { echo "bench case reset_dropped: no reset of return_valid_1 in $<"; rm -f $@; exit 1; }
 
+# Extrinsic output register loaded in every other cycle at most
+$(TB_CASE_DIR)/detector_stall/ilb_det_port.sv: rtl/ilb_det_port.sv
+	@mkdir -p $(@D)
+	@sed "s/assign output_free = !det_ext_valid || det_ext_ready;/assign output_free = !det_ext_valid;/" $< > $@
+	@test "$$(grep -c 'assign output_free = !det_ext_valid;' $@)" -eq 1 || \
+	  { echo "bench case detector_stall: no output_free in $<"; rm -f $@; exit 1; }
+
+# Extrinsic field of QUEUE_PEAK stuck at one entry
+$(TB_CASE_DIR)/queue_peak_stuck/ilb_sched.sv: rtl/ilb_sched.sv
+	@mkdir -p $(@D)
+	@sed "s/queue_peak\[7:4\] <= {2'd0, extrinsic_level};/queue_peak[7:4] <= 4'd1;/" $< > $@
+	@test "$$(grep -c "queue_peak\[7:4\] <= 4'd1;" $@)" -eq 1 || \
+	  { echo "bench case queue_peak_stuck: no extrinsic peak in $<"; rm -f $@; exit 1; }
+
 # Run the bench on the RTL with one file replaced; it must fail with the message.
-# Arguments: case, RTL file, test, message
+# Arguments: case, RTL file, test and plusargs, message
 define tb_case
 	@echo "bench case $(1): expecting '$(4)'"
 	@mkdir -p $(TB_CASE_DIR)
@@ -134,10 +147,13 @@ endef
 
 .PHONY: bench-cases
 
-bench-cases: $(TB_CASE_DIR)/sync_bypass/ilb_sync.sv $(TB_CASE_DIR)/reset_dropped/ilb_det_port.sv
+bench-cases: $(TB_CASE_DIR)/sync_bypass/ilb_sync.sv $(TB_CASE_DIR)/reset_dropped/ilb_det_port.sv \
+             $(TB_CASE_DIR)/detector_stall/ilb_det_port.sv $(TB_CASE_DIR)/queue_peak_stuck/ilb_sched.sv
 	@test -n "$(SIM_CMD)" || { echo "bench-cases: SIM_CMD is not defined"; exit 1; }
 	$(call tb_case,sync_bypass,rtl/ilb_sync.sv,apb_regs,^ERROR .*: synchronizer u_apb_regs\.u_[a-z_]+_sync\.u_bypass output)
 	$(call tb_case,reset_dropped,rtl/ilb_det_port.sv,apb_regs,^ERROR .*: detector port u_det_port: )
+	$(call tb_case,detector_stall,rtl/ilb_det_port.sv,queue_load +stall_budget_pct=2,^ERROR .*: detector stalls in [0-9]+ of [0-9]+ cycles. over the budget)
+	$(call tb_case,queue_peak_stuck,rtl/ilb_sched.sv,queue_load,^ERROR .*: QUEUE_PEAK reads [0-9a-f]+. the queues held at most)
 
 # The bench's cases run with the cases of the project's other checks.
 checks-selftest: bench-cases
