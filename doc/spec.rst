@@ -170,16 +170,62 @@ every nine beats, four or five beats apart. A write that meets a read waits one
 cycle, or two at a codeword boundary, where the last beat of one read and the
 first of the next can use the same bank.
 
-Each queue has ``WQ_DEPTH`` entries, three in this design. The second entry
-takes the next write to a bank while an earlier one still waits for a read to
-pass. The arbitration never fills a third, and the workload never fills a
-second (``QUEUE_PEAK`` reads 1), so the depth is the size parameter: depth 3
-comes nearest the planned 50,000 placed cells (43,876 placed at depth 3,
-42,243 at depth 2, 35,954 at depth 1; see the run record of the write-queue
-depth). At depth 1 a write
-that finds the entry still held stalls its stream, and the requirements accept
-detector stalls of up to 2% of cycles there. The workload run reports the stall
-figure and the queues' peak occupancy (``QUEUE_PEAK``) at the chosen depth.
+Each queue has ``WQ_DEPTH`` entries, three in this design. Within one write
+stream a bank gets a word every four or five beats, and a queue head waits at
+most two cycles, so one entry is enough. Two streams sent back to back can
+bring two writes to one bank sooner. When the second stream's slot lies one
+to three below the first's, modulo 9, the two writes come in consecutive
+cycles. For example, the last beat of the stream for slot ``s+1`` writes word
+287 to bank ``(s+1+287) mod 9 = s``, and the first beat of the stream for slot
+``s`` writes word 0 to the same bank. The second write then takes the second
+entry. In every other order but the next slot up, the two writes come two or
+three cycles apart and take the second entry only when a decoder read of that
+bank holds the first. The decoder may send its streams in any of these
+orders, because it may write back two codewords whose reads have ended in
+either order. No traffic fills a third entry. The next word for that bank
+comes four beats after the second, by which time the first write has left its
+entry even after the longest wait. The workload sends its streams in slot
+order and never fills a second entry (``QUEUE_PEAK`` reads 1).
+
+The queue load run (``test=queue_load``) sends every pair of codewords back
+to back in the order above while the detector streams a repeated pass with
+four stragglers. Its figures at each depth show what the depth buys (``make
+bench-depths`` at commit afdacc2; run record of the write queues under load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 20 20
+
+   * - ``WQ_DEPTH``
+     - Peak, LLR queues
+     - Peak, extrinsic queues
+     - Detector stall cycles
+     - Cycles with a write beat waiting
+   * - 1
+     - 1
+     - 1
+     - 0
+     - 50
+   * - 2
+     - 1
+     - 2, in banks 0, 2, 4 and 6
+     - 0
+     - 0
+   * - 3
+     - 1
+     - 2, in banks 0, 2, 4 and 6
+     - 0
+     - 0
+
+At depth 1 the second write waits in the decoder port's skid buffer, and
+``dec_wr_ready`` is low for about four cycles at each such pair of streams.
+The detector does not stall at any depth. Depth 2 thus buys a write-back
+stream that never waits, and depth 3 buys nothing in function, so the depth is
+the size parameter: depth 3 comes nearest the planned 50,000 placed cells
+(43,876 placed at depth 3, 42,243 at depth 2, 35,954 at depth 1; see the run
+record of the write-queue depth). At depth 1 a write that finds the entry
+still held stalls its stream, and the requirements accept detector stalls of
+up to 2% of cycles there.
 
 A full extrinsic queue lowers ``dec_wr_ready``. A beat accepted at the port
 reaches its queue a few cycles later, so the credit counts writes in flight as
@@ -816,6 +862,19 @@ ready, data stable while waiting, no transfer in reset). The RTL asserts that
 no read overtakes a queued write and that at most one pair drives the detector
 return lane.
 
+``make bench`` and ``make bench-sim`` also bind two checks into the design
+from ``tb/ilb_tb_checks.sv``. While ``scan_mode`` is 0, the output of every
+synchronizer and reset synchronizer must follow its input through exactly its
+two stages, so that a bypass left on in functional mode fails. From the first
+clock edge of a domain's reset, every register with a reset must hold its
+reset value for as long as the reset lasts. The four-state runs start every
+register unknown and so test each reset at the first edge of reset. Sign-off's
+bench judges the design by its ports and may not reach inside it, so it leaves
+the file out. ``make bench-cases`` shows each check failing on a copy of the
+RTL that breaks it (every synchronizer bypass selected, the first prefetch
+return flag's reset removed), and the queue load run's comparison with
+``QUEUE_PEAK`` failing on a scheduler whose extrinsic peak sticks at one.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 58 20
@@ -868,15 +927,37 @@ return lane.
    * - ``test=backpressure,seed=2``
      - the backpressure run with a second seed
      - R2
+   * - ``test=queue_load``
+     - two sectors whose codewords all take three iterations; the decoder
+       reads and writes back one sector at full rate, each odd codeword's
+       write-back back to back ahead of its even partner's, while the
+       detector streams the other sector's repeated pass; peak of every queue
+       against ``QUEUE_PEAK``
+     - R9, R10
+
+Sign-off runs the first twelve. ``test=queue_load`` runs only with ``make
+bench``, because sign-off takes at most twelve runs of a bench.
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
-logic. The runs catch 29 and 19 of them. The two survivors change nothing
-that the ports can show: one makes the scan bypass of the synchronizer of
-the core's control request act in functional mode, so that the request
-reaches the APB side up to two ``pclk`` cycles sooner, a latency that the
-interface leaves free; the other drops the reset of the first prefetch
-return flag, which the synchronized reset, always at least two edges long in
-functional mode, clears through its input at the second edge.
+logic. The runs catch 29 and 19 of them, and cover all 564 lines and 294
+branches of the RTL (``signoff run signoff/ilb.toml --only
+bench,coverage,mutants`` at commit afdacc2). The two survivors change nothing
+that the ports can show. One makes the scan bypass of the synchronizer that
+carries the core's request for a control transfer act in functional mode, so
+that the request reaches the APB side up to two ``pclk`` cycles sooner, a
+latency that the interface leaves free. The other drops the reset of the
+first prefetch return flag, which the synchronized reset, always at least two
+edges long in functional mode, clears through its input at the second edge.
+
+The checks that ``make bench`` binds into the design fail on both. The
+synchronizer check fails on the first, and the reset-value check on the
+second when a prefetch grant is high or unknown at the first edge of reset,
+as in the four-state runs. Sign-off's count stays, because its bench may not
+reach inside the design and so leaves the checks out. Its mutant check also
+simulates a flattened netlist of each mutant, in which the register names
+are gone, so no bench could check the second survivor's reset there. The
+synchronizers' output cells keep their names in that netlist, and the
+synchronizer check is bound to them so that it would find the first.
 
 The workload run prints two figures, which sign-off holds to their goals.
 
@@ -895,13 +976,16 @@ The workload run prints two figures, which sign-off holds to their goals.
        ``dec_rd_ready`` is held high
      - 144
 
-``make bench-depth1`` builds the bench on a copy of the top whose
-``WQ_DEPTH`` default is 1 (the bench may not override the design's
-parameters) and runs the workload with ``+stall_budget_pct=2``, which counts detector stalls against
-2% of the run's cycles in place of failing on the first one. It gave 0 stall
-cycles in 120,137 cycles, with one queue entry in use at most. The workload's
-traffic never fills a queue, so this run does not show how close a depth of
-one comes to the budget, and no run has yet seen the budget check fail.
+``make bench-depths`` builds the bench on copies of the top whose
+``WQ_DEPTH`` default is 1, 2 and 3 (the bench may not override the design's
+parameters), and runs the workload and the queue load run at each depth with
+``+stall_budget_pct=2``, which counts detector stalls against 2% of the run's
+cycles in place of failing on the first one. ``make bench-depth1`` runs depth
+1 alone. At commit afdacc2 no run stalled the detector at any depth. The
+workload used one entry of each queue at most, and the queue load run two of
+the extrinsic queues at depths 2 and 3 (see Bank arbitration and write
+queues). The stall budget check fails on a copy of the RTL whose extrinsic
+output register loads in every other cycle at most (``make bench-cases``).
 
 The other findings are covered by the protocol models, which run with ``make
 model`` outside CI, and by runs of the flow.
