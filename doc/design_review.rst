@@ -66,7 +66,10 @@ from ``make model``.
        synchronized reset, and the reset is ORed into the enable of every
        gated group that has a reset value.
      - ``test=core_reset``, ``test=apb_reset`` (both pass), four-state
-       reset check of the RTL (passes)
+       reset check of the RTL (passes), the reset-value check that ``make
+       bench`` and ``make bench-sim`` bind into every unit (passes; fails on
+       a copy whose first prefetch return flag has no reset, ``make
+       bench-cases``)
    * - R6
      - After a core reset alone, an old write-back stream continues into a
        slot that a new sector has since taken, and its converged flag frees
@@ -106,7 +109,11 @@ from ``make model``.
        3, so it is set at the first synthesis to come nearest the estimate.
      - ``test=workload`` at depth 3 reads ``QUEUE_PEAK`` 1 for both kinds
        and ``det_pass_cycles`` 9,216; the run record of the write-queue depth
-       gives the cell count at each depth tried
+       gives the cell count at each depth tried; ``test=queue_load``, with
+       write-back streams back to back, fills a second entry of four
+       extrinsic queues at depths 2 and 3 and never a third, with no detector
+       stall at any depth (``make bench-depths``; run record of the write
+       queues under load)
    * - R10
      - At depth 1 a full-queue rule on the LLR queues stalled the detector
        once every 32 cycles (3.1%), although no LLR bank gets a second word
@@ -115,8 +122,9 @@ from ``make model``.
      - ``det_llr_ready`` follows only the gather's two buffers, and the LLR
        queues' credits stay inside the block.
      - ``model/murphi/bank_pair.m`` at depth 1 (passes: no overflow), and
-       ``make bench-depth1``, the workload at ``WQ_DEPTH`` 1 against a stall
-       budget of 2% (passes: 0 stall cycles in 120,137)
+       ``make bench-depth1``, the workload and the queue load run at
+       ``WQ_DEPTH`` 1 against a stall budget of 2% (both pass: 0 stall cycles
+       in 120,137 and in 56,219)
    * - R11
      - An APB reset alone left the core on the control values that were
        written before it, while the registers show the defaults.
@@ -159,4 +167,7 @@ from ``make model``.
      - The end of every core reset requests a control transfer, and no pass
        starts until it has arrived.
      - ``test=core_reset``, ``model/murphi/slot_protocol.m`` (both pass;
-       without the transfer the model shows the wrong cap)
+       without the transfer the model shows the wrong cap); the synchronizer
+       check of ``make bench`` and ``make bench-sim``, which fails when the
+       bypass of the synchronizers that carry the transfer's request and
+       acknowledge is on in functional mode (``make bench-cases``)
