@@ -199,6 +199,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Order the chains leaf by leaf, and report the scan links' hold around it
+source $::env(BACKEND_FLOW_DIR)/scan_links.tcl
+scan_link_report "before reordering" $::env(REPORTS_DIR)/scan_links_stitched.csv
+source $::env(BACKEND_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+scan_link_report "before repair" $::env(REPORTS_DIR)/scan_links_cts.csv
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
@@ -207,3 +214,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+scan_link_report "after repair" $::env(REPORTS_DIR)/scan_links_repaired.csv
