@@ -165,6 +165,14 @@ check-cases: $(ORFS_RESULTS)/3_place.odb $(PLACED_DEF)
 	$(call expect_failure,notch_cell,$(CHECK_PLAN) --def $(CASES)/floorplan_notch_cell.def --config flow/config.mk,FAIL: no cell in the notch)
 	$(call expect_failure,signal_layers,$(CHECK_PLAN) --def $(PLACED_DEF) --config $(CASES)/floorplan_m9_signals.mk,FAIL: signal routing within M1 to M7)
 
+# Extract a routed DEF as sign-off does: $(call extract_layout,def,spef,log).
+# The flow's own final report keeps the router's extraction, which reads more
+# capacitance, so the final SPEF is extracted again from the final DEF.
+EXTRACT_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYN_LEFS)
+extract_layout = @echo "extract: $(2) from $(1)"; \
+  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(OPENROAD) -exit -no_init flow/extract.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
 # Clock tree, routing, fill and GDS
 BACKEND_INPUTS = flow/route_config.mk flow/backend.mk flow/cts.tcl flow/test_ports.tcl \
                  flow/global_route_layers.tcl flow/global_route_check.tcl flow/route_repair.tcl \
@@ -183,7 +191,8 @@ $(ORFS_RESULTS)/6_final.gds: $(FLOW_BUILD)/route.sha256
 
 $(FINAL_DIR)/ilb.gds: $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
-	for view in odb def v spef; do cp $(ORFS_RESULTS)/6_final.$$view $(FINAL_DIR)/ilb.$$view; done
+	for view in odb def v; do cp $(ORFS_RESULTS)/6_final.$$view $(FINAL_DIR)/ilb.$$view; done
+	$(call extract_layout,$(FINAL_DIR)/ilb.def,$(FINAL_DIR)/ilb.spef,$(FINAL_DIR)/extract.log)
 	cp $< $@
 
 # Clock skew, insertion delay and SRAM lead at each corner

@@ -1,15 +1,23 @@
 # Timing repair after detailed routing
 
-# Extract in a session of its own, so that this database keeps the
-# router's patches, which extraction drops
+# Time as sign-off does, where the router's timer differs
+if { [info exists ::env(PNR_TIMING_TCL)] } {
+  source $::env(PNR_TIMING_TCL)
+}
+
+# Extract with sign-off's extractor, from a DEF in a session of its own. The
+# DEF keeps the router's patches, and the router's own extraction read 6%
+# more capacitance than sign-off's, which cost 22 ps of setup on the worst
+# path. Both corners read the one set of rules that the platform has.
 proc extract_routed { name } {
-  set db_file $::env(RESULTS_DIR)/$name.odb
+  set def_file $::env(RESULTS_DIR)/$name.def
   set spef_file $::env(RESULTS_DIR)/$name.spef
-  write_db $db_file
-  exec env EXTRACT_DB=$db_file EXTRACT_SPEF=$spef_file \
-    $::env(OPENROAD_EXE) -exit -no_init $::env(BACKEND_FLOW_DIR)/extract.tcl \
+  write_def $def_file
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file \
+    $::env(EXTRACT_EXE) -exit -no_init $::env(BACKEND_FLOW_DIR)/extract.tcl \
     >& $::env(LOG_DIR)/$name.log
-  file delete $db_file
+  file delete $def_file
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef_file
   }
