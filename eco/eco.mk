@@ -8,8 +8,12 @@ ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(ECO_VARIANT)
 ECO_DIR            = build/eco
 ECO_FILL_CELLS    := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/backend.mk)
 
-# Round 1 starts from the frozen base database and its extracted wires
-ECO_INPUTS = $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.spef $(FLOW_SDC) eco/round.tcl eco/eco.mk
+# Round 1 starts from the frozen base database, with its wires extracted
+# again from its DEF as sign-off extracts them
+ECO_INPUTS = $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.def $(FLOW_SDC) eco/round.tcl eco/eco.mk \
+             flow/extract.tcl $(PNR_TIMING_TCL)
+ECO_EXTRACT_ENV = EXTRACT_EXE=$(OPENROAD) EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+                  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_EXTRACT_TCL=flow/extract.tcl
 
 .PHONY: eco
 eco: $(ECO_DIR)/ilb.gds
@@ -21,18 +25,21 @@ $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 $(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(ECO_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
+	$(call extract_layout,$(FINAL_DIR)/ilb.def,$(ECO_DIR)/start.spef,$(ECO_DIR)/start_extract.log)
 	@echo "eco: round 1 at $(ECO_PERIOD) ps"
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_START_DB=$(FINAL_DIR)/ilb.odb ECO_START_SPEF=$(FINAL_DIR)/ilb.spef ECO_SDC=$(FLOW_SDC) \
+	ECO_START_DB=$(FINAL_DIR)/ilb.odb ECO_START_SPEF=$(ECO_DIR)/start.spef ECO_SDC=$(FLOW_SDC) \
 	ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT_DIR=$(ECO_DIR)/reports \
 	ECO_RECORD=$(ECO_DIR)/round1.csv FILL_CELLS="$(ECO_FILL_CELLS)" \
+	PNR_TIMING_TCL=$(PNR_TIMING_TCL) $(ECO_EXTRACT_ENV) \
 	  $(PNR_CMD) -threads $(NUM_CORES) -exit eco/round.tcl > $(ECO_DIR)/round1.log 2>&1 || \
 	  { tail -n 30 $(ECO_DIR)/round1.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/round1.log
 	@echo "eco: final report and GDS of the raised database"
 	$(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/route_config.mk) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	for view in odb def v spef; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_DIR)/ilb.$$view; done
+	for view in odb def v; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_DIR)/ilb.$$view; done
+	$(call extract_layout,$(ECO_DIR)/ilb.def,$(ECO_DIR)/ilb.spef,$(ECO_DIR)/extract.log)
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Equivalence of the raised netlist with the RTL, after every round

@@ -20,7 +20,9 @@ foreach {corner suffix} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
 }
 
-# Read the database, its extracted wires and the raised clock's constraints
+# Read the database, its wires as sign-off extracts them, and the raised
+# clock's constraints. The platform has one set of extraction rules, so both
+# corners read the one file.
 read_db $::env(ECO_START_DB)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_START_SPEF)
@@ -30,6 +32,25 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+# Time as sign-off does, where the router's timer differs
+if { [info exists ::env(PNR_TIMING_TCL)] } {
+  source $::env(PNR_TIMING_TCL)
+}
+
+# Extract the changed layout as sign-off does, from a DEF in a session of its
+# own, and read it at both corners
+proc extract_round { round } {
+  set def_file $::env(ECO_REPORT_DIR)/round$round.def
+  set spef_file $::env(ECO_REPORT_DIR)/round$round.spef
+  write_def $def_file
+  exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file \
+    $::env(EXTRACT_EXE) -exit -no_init $::env(ECO_EXTRACT_TCL) >& $::env(ECO_REPORT_DIR)/round${round}_extract.log
+  file delete $def_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
 
 # Report setup and hold with their totals
 proc report_round { label } {
@@ -95,8 +116,8 @@ if { $setup < $setup_goal || $hold < $hold_goal } {
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/round${round}_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
-  estimate_parasitics -global_routing
-  set after [report_round "after round $round, estimated"]
+  extract_round $round
+  set after [report_round "after round $round"]
 }
 
 # Count the touched cells against the start
