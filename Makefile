@@ -10,6 +10,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/timing.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -124,7 +124,7 @@ stall-figure-selftest:
 	 { echo "STALL FIGURE SELFTEST FAIL: the unreadable log failed for another reason"; exit 1; }
 	@echo "STALL FIGURE SELFTEST PASS"
 
-checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest
+checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest flow-vs-signoff-selftest
 
 # In CI the placed netlist stands in for the final one
 checks-ci: checks-selftest reset-x scan-shift
