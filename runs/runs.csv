@@ -20,3 +20,4 @@ signoff_frozen,3,signoff,103.3,0.0,10.1,,0,9867.2
 eco_raised_round1,3,eco,36.9,0.0,10.5,,,
 signoff_raised_first,3,signoff,69.0,0.0,10.1,,0,9867.2
 signoff_raised,3,signoff,69.0,0.0,10.1,,0,9867.2
+flow_vs_signoff_eco_after,3,eco,69.1,0.0,10.1,,,
