@@ -11,7 +11,7 @@ ECO_FILL_CELLS    := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/backend.
 # Round 1 starts from the frozen base database, with its wires extracted
 # again from its DEF as sign-off extracts them
 ECO_INPUTS = $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.def $(FLOW_SDC) eco/round.tcl eco/eco.mk \
-             flow/extract.tcl $(PNR_TIMING_TCL)
+             flow/extract.tcl tools/pnr_timing.tcl
 ECO_EXTRACT_ENV = EXTRACT_EXE=$(OPENROAD) EXTRACT_LEFS="$(EXTRACT_LEFS)" \
                   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_EXTRACT_TCL=flow/extract.tcl
 

@@ -59,22 +59,15 @@ if { [file extension $design] eq ".odb" } {
   read_def $design
 }
 
-# Read each corner's parasitics, or the one file that the view gives all
+# Read each corner's parasitics, or the one file that the view gives all corners
 proc read_parasitics { } {
   foreach corner $::corners {
-    set spef [input VIEW_SPEF_$corner [input VIEW_SPEF none]]
-    if { $spef eq "none" } {
-      continue
-    }
+    set spef [input VIEW_SPEF_$corner [input VIEW_SPEF]]
     if { ![file exists $spef] } {
       puts "timing_view: $spef does not exist"
       exit 2
     }
     puts "timing_view: $::view: parasitics at $corner from $spef"
-    if { [llength $::corners] > 1 && [input VIEW_SPEF_ONCE 0] } {
-      read_spef $spef
-      return
-    }
     if { [llength $::corners] > 1 } {
       read_spef -corner $corner $spef
     } else {
@@ -84,7 +77,8 @@ proc read_parasitics { } {
 }
 read_parasitics
 
-# Read the constraints from the project's root, as the flow and sign-off do
+# Read the constraints from the project's root, as the flow and sign-off do,
+# then the view's own scripts
 foreach assignment [input VIEW_VARS none] {
   if { $assignment eq "none" } {
     continue
@@ -109,8 +103,8 @@ if { $extra_tcl ne "none" } {
   }
 }
 
-# Read the parasitics again where the view asks: a load set after the port
-# budgets were measured reaches the timer only then
+# Read the parasitics again where the view asks, as sign-off does. A load
+# set after the port budgets were measured reaches the timer only then.
 if { [input VIEW_SPEF_AGAIN 0] } {
   read_parasitics
 }
@@ -119,6 +113,7 @@ puts "timing_view: $view: loaded in [expr { [clock seconds] - $started }] s"
 # Report in ps and fF, whatever the first library's units
 set_cmd_units -time ps -capacitance fF
 
+# Name the corner only in a session of several
 proc corner_args { corner } {
   if { [llength $::corners] > 1 } {
     return [list -corner $corner]
@@ -126,7 +121,8 @@ proc corner_args { corner } {
   return {}
 }
 
-# Endpoints asked for by the other view, as lines of side, corner and pin
+# Read the endpoints that the other view asks for, as lines of side, corner
+# and pin
 set asked [dict create]
 if { $ends_file ne "none" } {
   set stream [open $ends_file]
