@@ -52,8 +52,8 @@ OpenROAD's OpenRCX and the same platform rules, and gives the via layers
 the resistance that the technology LEF leaves at 0 (V1 to V3 17.2 ohm, V4
 and V5 11.8, V6 and V7 8.2, V8 and V9 6.3). Over the 67,035 nets, the
 router's SPEF held 6.3% more capacitance (+12.7% on the median net, over
-+26% on a tenth of them) and 1.5% less resistance. Giving the router the
-via resistances changed its SPEF in no figure. With the SPEF swapped alone,
++26% on a tenth of them) and 1.5% less resistance. Giving the router's
+extraction the via resistances left its totals unchanged. With the SPEF swapped alone,
 the worst path went from 36.9 to 59.1 ps. The error has both signs: the
 write-skid clock-gate enables read 7.5 ps more slack on the router's wires
 than on sign-off's, so the flow was up to 9.4 ps optimistic on setup too.
@@ -66,8 +66,9 @@ since its three A inputs come from copies of one signal. Turning the model off i
 settings (``tools/pnr_timing.tcl``) took the worst path from 59.1 to
 69.1 ps. Together the two causes
 explain the 32.1 ps: 22.2 ps of wires, 10.0 ps of joint inputs and -0.1 ps
-left over. On the 40 hold endpoints both causes stay under 1.5 ps, because
-the clock trees' launch and capture latencies move together.
+left over. On the 20 worst hold endpoints at FF both causes stay under
+1.5 ps, because the clock trees' launch and capture latencies move
+together.
 
 Two smaller differences remain after the fix. Output ports count from a
 reference register (``at_mean_arrival``). The router takes that register's
