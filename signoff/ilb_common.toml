@@ -47,6 +47,16 @@ name = "scan_en"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 
+# Bench checks that reach inside the design
+# The synchronizer and reset checks of tb/ilb_tb_checks.sv are bound into the
+# design, which the main bench may not do, so they run as a bench of their
+# own. A release counts the main bench alone.
+[[extra_bench]]
+top = "ilb_tb"
+files = ["tb/ilb_tb.sv", "tb/ilb_tb_checks.sv"]
+inc = ["tb"]
+plusargs = ["+test=apb_regs"]
+
 # Clock-domain crossings
 # Test mode bypasses every synchronizer and reset synchronizer, so shift mode
 # takes its crossings on the reason alone.
