@@ -204,6 +204,25 @@ clock-report: $(FINAL_DIR)/ilb.gds
 	  $(OPENROAD) -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	  cat $(FINAL_DIR)/clock_$$corner.txt; done; exit $$status
 
+# Worst setup slack at SS by path class, of both revisions: registers,
+# SRAM inputs, SRAM outputs and ports
+PATHS_ENV = PATHS_CORNER=SS PATHS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: path-classes
+path-classes: $(FINAL_DIR)/ilb.gds eco
+	$(PATHS_ENV) PATHS_DESIGN=$(FINAL_DIR)/ilb.def PATHS_SPEF=$(FINAL_DIR)/ilb.spef \
+	  PATHS_REPORT=$(FINAL_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(FINAL_DIR)/paths_SS.log 2>&1 & \
+	$(PATHS_ENV) PATHS_DESIGN=$(ECO_DIR)/ilb.def PATHS_SPEF=$(ECO_DIR)/ilb.spef PATHS_PERIOD=$(ECO_PERIOD) \
+	  PATHS_REPORT=$(ECO_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(ECO_DIR)/paths_SS.log 2>&1; \
+	status=$$?; wait $$! || status=1; \
+	for log in $(FINAL_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
+	exit $$status
+
+# Hold buffers of the routed netlist, and those on scan links
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_DIR)/ilb.gds
+	python3 scripts/hold_buffers.py $(FINAL_DIR)/ilb.v
+
 # SLVT share of the routed netlist
 slvt-share: $(FINAL_DIR)/ilb.gds
 	python3 scripts/slvt_share.py $(FINAL_DIR)/ilb.v --limit 20

@@ -25,7 +25,7 @@ early: $$(EARLY_INPUT)
 # ECO, its equivalence and its sign-off. Every step runs, and the target
 # fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure eco-equiv signoff-raised
+SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers eco-equiv signoff-raised path-classes
 
 signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds
 	@echo "signoff: every check on the routed base and the raised revision"

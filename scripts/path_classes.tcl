@@ -1,0 +1,110 @@
+# Setup slack by path class
+
+# Inputs from the environment
+proc input { name {default ""} } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default ne "" } {
+    return $default
+  }
+  puts "path_classes: $name is not set"
+  exit 2
+}
+
+set corner      [input PATHS_CORNER]
+set design      [input PATHS_DESIGN]
+set spef_file   [input PATHS_SPEF]
+set sdc_file    [input PATHS_SDC]
+set platform    [input PLATFORM_DIR]
+set report_file [input PATHS_REPORT]
+if { [info exists ::env(PATHS_PERIOD)] && $::env(PATHS_PERIOD) ne "" } {
+  set ::env(CORE_PERIOD) $::env(PATHS_PERIOD)
+}
+
+foreach file [list $design $spef_file $sdc_file] {
+  if { ![file exists $file] } {
+    puts "path_classes: $file does not exist"
+    exit 2
+  }
+}
+
+# Read the libraries of one corner
+puts "path_classes: reading $corner libraries"
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# Read the routed design, its parasitics and the constraints
+puts "path_classes: reading $design"
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $design
+puts "path_classes: reading $spef_file"
+read_spef $spef_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Split the registers into SRAMs and flops
+set macros {}
+set flops {}
+foreach cell [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $cell
+  } else {
+    lappend flops $cell
+  }
+}
+if { [llength $macros] == 0 || [llength $flops] == 0 } {
+  puts "path_classes: found [llength $macros] SRAMs and [llength $flops] flops"
+  exit 1
+}
+puts "path_classes: [llength $macros] SRAMs, [llength $flops] flops"
+
+# Take the flops' data inputs, leaving out the asynchronous resets, whose
+# recovery checks are paths of their own
+set data_pins {}
+foreach pin [get_pins -of_objects $flops -filter "direction == input"] {
+  if { ![regexp {/(CLK|RESETN|SETN)$} [get_full_name $pin]] } {
+    lappend data_pins $pin
+  }
+}
+
+# Find the worst setup path of each class over all path groups
+set classes [list \
+  register_to_register [list -from $flops -to $data_pins] \
+  register_to_sram     [list -from $flops -to $macros] \
+  sram_to_register     [list -from $macros -to $data_pins] \
+  input_to_register    [list -from [all_inputs] -to $data_pins] \
+  register_to_output   [list -from $flops -to [all_outputs]]]
+set out [open $report_file w]
+puts $out "class,slack_ps,startpoint,endpoint"
+foreach {class range} $classes {
+  set paths [find_timing_paths {*}$range -path_delay max -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    puts "path_classes: no $class path"
+    exit 1
+  }
+  set path [lindex $paths 0]
+  foreach candidate $paths {
+    if { [get_property $candidate slack] < [get_property $path slack] } {
+      set path $candidate
+    }
+  }
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $out [format "%s,%.1f,%s,%s" $class $slack $start $end]
+  puts [format "path_classes: %-20s %7.1f ps  %s -> %s" $class $slack $start $end]
+}
+close $out
