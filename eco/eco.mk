@@ -2,7 +2,7 @@
 
 ECO_PERIOD        ?= 909.0
 ECO_SETUP_MARGIN  ?= 10
-ECO_HOLD_MARGIN   ?= 0
+ECO_HOLD_MARGIN   ?= 2
 ECO_VARIANT       := raised
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(ECO_VARIANT)
 ECO_DIR            = build/eco

@@ -34,3 +34,15 @@ start = "build/final/ilb.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V8"]
 reason = "the raised revision is a timing ECO on the frozen base database"
+
+# Targets of the raised revision
+# The core clock runs at 909.0 ps, and all rounds together touch at most 3%
+# of the placed cells.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "eco_touched_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / placed_cells"
+max = 3.0
