@@ -10,17 +10,15 @@ SYN_SUMMARY    := FLOW-04[0-6]
 # Place and route, run by the flow as its OpenROAD
 PNR_CMD        ?= /usr/local/bin/laypnr
 NUM_CORES      ?= 8
-# The router's settings for timing that stands in for sign-off's, and for
-# the clock trunks' routes
-PNR_TIMING_TCL   := $(abspath tools/pnr_timing.tcl)
-ROUTER_CLOCK_TCL := $(abspath tools/clock_routes.tcl)
+# The router's settings for timing that stands in for sign-off's
+PNR_TIMING_TCL := $(abspath tools/pnr_timing.tcl)
 
 # Pictures, parasitic extraction and other open steps
 OPENROAD       ?= openroad
 
 # The flow times with the router and extracts as sign-off does
 FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_CMD) NUM_CORES=$(NUM_CORES) PNR_TIMING_TCL=$(PNR_TIMING_TCL) \
-                  ROUTER_CLOCK_TCL=$(ROUTER_CLOCK_TCL) EXTRACT_EXE=$(OPENROAD)
+                  EXTRACT_EXE=$(OPENROAD)
 
 # Simulation, in four states: sources, then options and plusargs
 SIM_TOOL       ?= poppy
