@@ -15,8 +15,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # Margins, in the libraries' unit (ps)
+# The flow's hold slack on extracted wires reads at most 1.7 ps over
+# sign-off's at SS and 0.2 ps at FF, so hold is repaired to 2 ps, after the
+# tree and after routing alike.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 2
 
 # Clock tree
 # flow/cts.tcl builds the tree before the stage's own call, which then only
@@ -51,7 +54,8 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
 export RECOVER_POWER         = 0
 export CLOCK_SKEW_TARGET     = 28
-export ROUTED_HOLD_FLOOR     = 5
+export CLOCK_LEAF_SLEW_LIMIT  = 60
+export ROUTED_HOLD_FLOOR     = 2
 export RECOVERY_SLACK_FLOOR  = 40
 export RECOVERY_SLEW_LIMIT   = 200
 export RECOVERY_SLVT_LIMIT   = 20

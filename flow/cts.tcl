@@ -182,6 +182,9 @@ create_ndr -name clock_double_space -spacing {M5:M7 *2}
 assign_ndr -ndr clock_double_space -all_clocks
 
 # Time against the tree: the port budgets follow the mean clock arrival
+if { [info exists ::env(PNR_TIMING_TCL)] } {
+  source $::env(PNR_TIMING_TCL)
+}
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -202,19 +202,116 @@ for { set round 1 } { $round <= 8 } { incr round } {
   }
   utl::info FLW 812 "Clock tuning round $round: [llength $swaps] clock cells to LVT, $restored taken back."
 }
+# Slow the earliest leaves, which are LVT already, by one buffer size at a
+# time. Their registers sit on short branches of few sinks. A smaller leaf
+# buffer has another footprint, so this and any repair below run inside an
+# incremental route, and a step that moves a register past the latest
+# arrival or its clock edge past the slew cap is taken back.
+set leaf_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4}
+set leaf_slew_cap $::env(CLOCK_LEAF_SLEW_LIMIT)
+global_route -start_incremental
+set downsized [dict create]
+for { set round 1 } { $round <= 6 } { incr round } {
+  set arrivals [register_arrivals]
+  set times [dict values $arrivals]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  if { $latest - $earliest <= $skew_target } {
+    break
+  }
+
+  # Give each leaf the arrivals of its registers
+  set first_at [dict create]
+  set last_at [dict create]
+  dict for {pin time} $arrivals {
+    if { ![dict exists $leaf_of $pin] } {
+      continue
+    }
+    set name [dict get $leaf_of $pin]
+    if { ![dict exists $first_at $name] || [dict get $first_at $name] > $time } {
+      dict set first_at $name $time
+    }
+    if { ![dict exists $last_at $name] || [dict get $last_at $name] < $time } {
+      dict set last_at $name $time
+    }
+  }
+
+  # Step down the leaves whose registers all come before the target window
+  set steps {}
+  dict for {name first} $first_at {
+    if { $first >= $latest - $skew_target || [dict get $last_at $name] > $latest - $swap_delay } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set master [$inst getMaster]
+    if { ![regexp {^(BUF[^_]+)_(ASAP7_75t_.*)$} [$master getName] -> size suffix] } {
+      continue
+    }
+    set index [lsearch -exact $leaf_sizes $size]
+    if { $index < 0 || $index == [llength $leaf_sizes] - 1 } {
+      continue
+    }
+    set smaller [$db findMaster [lindex $leaf_sizes [expr { $index + 1 }]]_$suffix]
+    if { $smaller == "NULL" } {
+      continue
+    }
+    swap_kept $inst $smaller
+    lappend steps [list $inst $master $first]
+  }
+  if { [llength $steps] == 0 } {
+    break
+  }
+
+  # Take back steps that made a register late or an edge slow, or that
+  # gained nothing: a smaller leaf also unloads the net above it
+  set restored 0
+  set now [register_arrivals]
+  foreach step $steps {
+    lassign $step inst master before
+    set undo 0
+    set after 1e30
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if { ![dict exists $now $name] } {
+        continue
+      }
+      set after [expr { min($after, [dict get $now $name]) }]
+      if { [dict get $now $name] > $latest || [get_property $pin slew_max] > $leaf_slew_cap } {
+        set undo 1
+      }
+    }
+    if { $after < $before + 1.0 } {
+      set undo 1
+    }
+    if { $undo } {
+      swap_kept $inst $master
+      incr restored
+    } else {
+      dict set downsized [$inst getName] 1
+    }
+  }
+  utl::info FLW 813 "Clock tuning round $round: [llength $steps] leaf buffers one size down, $restored taken back."
+  if { $restored == [llength $steps] } {
+    break
+  }
+}
 report_routed_timing "after clock tuning"
 
 # Repair what the extracted wires break, then route the changed nets again
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if { $setup_slack < 0 || $hold_slack < $::env(ROUTED_HOLD_FLOOR) * 1e-12 } {
-  global_route -start_incremental
+set repair [expr { $setup_slack < 0 || $hold_slack < $::env(ROUTED_HOLD_FLOOR) * 1e-12 }]
+if { $repair } {
   repair_timing_helper
+}
+if { $repair || [dict size $downsized] > 0 } {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_repair.rpt -verbose 1
   extract_routed 5_2_route_repaired
   report_routed_timing "after repair"
+} else {
+  global_route -end_incremental
 }
 
 # Recover leakage: swap SLVT data cells to LVT where the worst setup path
