@@ -196,6 +196,10 @@ $(FINAL_DIR)/ilb.gds: $(ORFS_RESULTS)/6_final.gds
 	$(call extract_layout,$(FINAL_DIR)/ilb.def,$(FINAL_DIR)/ilb.spef,$(FINAL_DIR)/extract.log)
 	cp $< $@
 
+# The other views of the final layout come with its GDS
+$(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.def $(FINAL_DIR)/ilb.v $(FINAL_DIR)/ilb.spef: $(FINAL_DIR)/ilb.gds
+	@test -f $@
+
 # Clock skew, insertion delay and SRAM lead at each corner
 clock-report: $(FINAL_DIR)/ilb.gds
 	status=0; for corner in $(CLOCK_CORNERS); do \
