@@ -10,15 +10,17 @@ SYN_SUMMARY    := FLOW-04[0-6]
 # Place and route, run by the flow as its OpenROAD
 PNR_CMD        ?= /usr/local/bin/laypnr
 NUM_CORES      ?= 8
-# The router's settings for timing that stands in for sign-off's
-PNR_TIMING_TCL := $(abspath tools/pnr_timing.tcl)
+# The router's settings for timing that stands in for sign-off's, and for
+# estimates made from the extraction rules
+PNR_TIMING_TCL     := $(abspath tools/pnr_timing.tcl)
+ESTIMATE_RULES_TCL := $(abspath tools/estimate_rules.tcl)
 
 # Pictures, parasitic extraction and other open steps
 OPENROAD       ?= openroad
 
 # The flow times with the router and extracts as sign-off does
 FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_CMD) NUM_CORES=$(NUM_CORES) PNR_TIMING_TCL=$(PNR_TIMING_TCL) \
-                  EXTRACT_EXE=$(OPENROAD)
+                  ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) EXTRACT_EXE=$(OPENROAD)
 
 # Simulation, in four states: sources, then options and plusargs
 SIM_TOOL       ?= poppy
