@@ -200,6 +200,12 @@ $(FINAL_DIR)/ilb.gds: $(ORFS_RESULTS)/6_final.gds
 $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.def $(FINAL_DIR)/ilb.v $(FINAL_DIR)/ilb.spef: $(FINAL_DIR)/ilb.gds
 	@test -f $@
 
+# Equivalence of the routed netlist with the RTL, before the hour of
+# sign-off: the chains are ordered again after the tree, inside the flow
+.PHONY: final-equiv
+final-equiv: $(FINAL_DIR)/ilb.gds
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/ilb.v EQUIV_DIR=build/equiv_final
+
 # Clock skew, insertion delay and SRAM lead at each corner
 clock-report: $(FINAL_DIR)/ilb.gds
 	status=0; for corner in $(CLOCK_CORNERS); do \

@@ -708,6 +708,33 @@ cycle from the bank control register to the macro pins (R1 to R2) loses it,
 and that path is a short local wire inside the pair. At SS the buffers are
 slower and the lead is larger, and the budget below counts only 80 ps of it.
 
+Scan chains
+-----------
+
+Every flop is a scan flop (``SDFHx*``, swapped in after the floorplan), in
+eight chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 0 to 6 hold
+the core clock's flops, 2,041 to 2,043 each, and chain 7 the 149 flops of the
+APB clock, so no chain mixes the clocks and none needs a lockup latch. The
+kit's scan flop has only an inverted output, so each link inverts. In mode
+``shift`` the chains shift at 100 MHz with ``scan_mode`` at 1, which bypasses
+the synchronizers and reset synchronizers, and ``scan_en`` at 1. No chain
+ends on a synchronizer's first stage.
+
+The chains are first stitched by location after the first global placement,
+because placement needs their wires. Once the clock tree is built they are
+ordered again, clock leaf by clock leaf, and cut into the same chains. A link
+between two flops of one leaf sees no skew and no derate on an unshared
+clock path, and with the scan flop's clock to output of about 20 ps and a
+hold time below zero at SI it needs no hold buffer. Only the links between
+leaves, about one a leaf (727 over 730 leaves), see the skew of the tree.
+Ordered by location alone, four links in five crossed between leaves, and
+hold repair put a buffer on nearly every one.
+
+Hold is repaired to 2 ps after the tree and after routing. With sign-off's
+extraction the flow reads hold at most 1.7 ps over sign-off at SS and 0.2 ps
+at FF, and TT lies at least 2.2 ps above the lower of the two on every
+endpoint within 50 ps of failing.
+
 Timing budget
 -------------
 

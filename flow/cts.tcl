@@ -44,8 +44,12 @@ proc upper_clock_net { net } {
   return NULL
 }
 
-# Estimate clock wires on M5
+# Estimate clock wires on M5, or from the extraction rules where the tools
+# give a way to
 set_wire_rc -clock -layer M5
+if { [info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne "" } {
+  source $::env(ESTIMATE_RULES_TCL)
+}
 
 # Find the core clock net from its port
 set core_port [get_full_name [get_property [get_clocks core_clk] sources]]

@@ -46,8 +46,10 @@ proc chain_sinks { net { inverted 0 } } {
         continue
       }
       set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+      # Keep the input of the buffer at the port itself. A repeater further
+      # up may also drive logic, which must stay on the old flop.
       foreach sink [chain_sinks [$out getNet] [expr { $inverted ^ $flip }]] {
-        if { [lindex $sink 0] ne "flop" } {
+        if { [lindex $sink 0] eq "port" } {
           lappend sinks [list port_buffer $iterm [lindex $sink 2]]
         } else {
           lappend sinks $sink
@@ -210,6 +212,23 @@ dict for {clock members} $groups {
   utl::info FLW 853 "Scan reorder: [llength $insts] flops of $clock on $leaf_count leaves in chains [join $members {, }]."
 }
 
+# Note every input's net but the scan inputs and the scan_out buffers, which
+# the new order alone may change
+set moved_pins [dict create]
+foreach tail $tails {
+  dict set moved_pins [lindex $tail 1] 1
+}
+set inputs_before [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [dict exists $moved_pins $iterm]
+         || [[$iterm getMTerm] getName] eq "SI" } {
+      continue
+    }
+    dict set inputs_before "[$inst getName]/[[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+  }
+}
+
 # Connect each SI to the new predecessor's QN, and the port to the last QN
 set old_nets [dict create]
 set index 0
@@ -244,12 +263,11 @@ foreach flops $new_chains {
   incr index
 }
 
-# Remove the buffers that the old links left without a load
-set removed 0
-set pending [dict values $old_nets]
-while { [llength $pending] > 0 } {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
+# Count the buffers and inverters that the old links left without a load.
+# They stay: once cells were destroyed in this session, the repair that
+# follows connected a register's data input to another flop's output.
+set unloaded 0
+dict for {name net} $old_nets {
   if { [llength [$net getBTerms]] > 0 } {
     continue
   }
@@ -262,16 +280,26 @@ while { [llength $pending] > 0 } {
       incr loads
     }
   }
-  if { $loads > 0 || $driver == "NULL" || ![is_repeater $driver] || [$driver isDoNotTouch] } {
+  if { $loads == 0 && $driver != "NULL" && [is_repeater $driver] } {
+    incr unloaded
+  }
+}
+utl::info FLW 855 "Scan reorder: $unloaded buffers and inverters of the old links left without a load."
+
+# Check that every other input kept its net
+set changed 0
+dict for {name net} $inputs_before {
+  set inst [$block findInst [string range $name 0 [expr { [string last / $name] - 1 }]]]
+  if { $inst == "NULL" } {
     continue
   }
-  foreach iterm [$driver getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      lappend pending [$iterm getNet]
-    }
+  set iterm [$inst findITerm [string range $name [expr { [string last / $name] + 1 }] end]]
+  if { [$iterm getNet] == "NULL" || [[$iterm getNet] getName] ne $net } {
+    incr changed
+    utl::warn FLW 856 "Scan reorder: $name moved from $net."
   }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
 }
-utl::info FLW 855 "Scan reorder: $removed buffers and inverters of the old links removed."
+if { $changed > 0 } {
+  utl::error FLW 857 "Scan reorder: $changed inputs outside the chains changed their net."
+}
+utl::info FLW 858 "Scan reorder: [dict size $inputs_before] inputs outside the chains kept their nets."

@@ -27,7 +27,7 @@ early: $$(EARLY_INPUT)
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers eco-equiv signoff-raised path-classes
 
-signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds
+signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds final-equiv
 	@echo "signoff: every check on the routed base and the raised revision"
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb || { status=1; failed="signoff"; }; \
