@@ -592,7 +592,7 @@ Power grid
    * - M8
      - horizontal top mesh, block pins
      - 0.544 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - vertical top mesh, block pins
      - 1.6 um
@@ -679,8 +679,47 @@ collects a current ``i`` per um between two feed points ``L`` apart drops
 The M5 straps take the largest share. Given 4 mV of the budget, their pitch
 must be at most 4 mV / (J x 3.86 ohm/um x 21.6\ :sup:`2` / 8) = 5.7 um, and
 5.4 um (100 sites) is chosen. Over each macro that puts three straps of each
-net across its M4 supply pins. The M8 and M9 pitch of 21.6 um is four M5
-pitches. Nothing of the grid enters the notch.
+net across its M4 supply pins. The M9 pitch of 21.6 um is four M5 pitches.
+The estimate takes M8 at that pitch too, and the drop at sign-off (below)
+halved it. Nothing of the grid enters the notch.
+
+Drop at sign-off
+~~~~~~~~~~~~~~~~
+
+The estimate spreads 3 mW of each bank over the bank's area. Sign-off's
+``ir`` check gives a bank the power of its Liberty view on the workload,
+3.0 mW, and adds the 3 mW of the limits, so a bank draws 6.0 mW, or 8.5 mA.
+It draws that current at the middle of the bank's M4 supply pins, where it
+ties all of them together. The current comes down from M9 through the few M8
+straps and M5 to M8 stacks that cross the bank, so the banks, not the cells,
+carry the block's worst drop. With M8 at 21.6 um, the stacks took 3.4 mV of a
+bank's drop on VDD on average, the M8 straps 2.1 mV and the bank's own M4
+pins 2.7 mV, and four banks dropped more than 10.5 mV, the worst 12.9 mV.
+
+Each M6 gap therefore holds an M8 strap, which makes M8 10.8 um per net and
+doubles the stacks over every bank. The straps keep their 0.544 um, so that
+the stacks' M6 pads stay within M6.W.2, and signals, which stop at M7, lose
+only the M6 and M7 tracks under the added stacks. Sign-off on the routed base
+then measures the following (run record of the power grid budget).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Where
+     - With M8 at 21.6 um
+   * - VDD
+     - 7.4 mV (1.05%)
+     - extrinsic bank of pair 6
+     - 12.9 mV (1.85%)
+   * - VSS
+     - 5.5 mV (0.78%)
+     - extrinsic bank of pair 5
+     - 10.8 mV (1.54%)
+
+Both are within the 10.5 mV that the block is given. The worst standard cell
+drops 4.2 mV on VDD and 3.6 mV on VSS, most of it in its M1 and M2 rails.
 
 Clock tree
 ----------
