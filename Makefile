@@ -249,7 +249,8 @@ doc/images/ilb_routed.png: $(FINAL_DIR)/ilb.gds flow/routed_picture.tcl
 HANDOFF_DIR     = build/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-                  HANDOFF_DB=$(FINAL_DIR)/ilb.odb HANDOFF_SPEF=$(FINAL_DIR)/ilb.spef
+                  HANDOFF_DB=$(FINAL_DIR)/ilb.odb HANDOFF_SPEF=$(FINAL_DIR)/ilb.spef \
+                  PNR_TIMING_TCL=$(PNR_TIMING_TCL)
 
 .PHONY: handoff
 handoff: $(FINAL_DIR)/ilb.gds

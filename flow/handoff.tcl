@@ -22,6 +22,16 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
+# Time as sign-off does, where the router's timer differs
+# Without these settings the router times a gate whose inputs carry one signal
+# as if they switched together. That sped up a cell on dec_rd_ready's hold path
+# by 7 ps at SS, and its hold arc read that much pessimistic against the block.
+if { ![info exists ::env(PNR_TIMING_TCL)] } {
+  puts "handoff: PNR_TIMING_TCL is not set, so the views would not time as sign-off does"
+  exit 1
+}
+source $::env(PNR_TIMING_TCL)
+
 # Read the constraints without the port driving cell
 # A timing model counts the input driver into every arc, and the chip's own
 # drivers replace it, so that line is left out of the copy.
