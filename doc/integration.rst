@@ -179,7 +179,9 @@ the SDC's core period differs.
 
 The timing models are written from the constraints without the port driving
 cell, because a model would count that cell's delay into every input arc
-and the chip's own drivers take its place. The LEF's size is the bounding
-box. Its obstructions cover the L only, and the block has no shape in the
-notch, so the calibration block can be placed there without a blockage of
-its own.
+and the chip's own drivers take its place. They are also written with
+the router timing each input of a gate on its own, as sign-off's timer does,
+so that a hold arc into the block reads what sign-off reads of the flat block.
+The LEF's size is the bounding box. Its obstructions cover the L only, and
+the block has no shape in the notch, so the calibration block can be placed
+there without a blockage of its own.
