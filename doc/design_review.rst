@@ -88,9 +88,9 @@ from ``make model``.
      - serious
      - Each pair's macros hang one buffer level above its registers on the
        pair's own branch, with a lead of at least 80 ps at TT and 60 ps at FF.
-     - clock tree of the routed base (``make clock-report``): least lead
-       88.4 ps at TT and 70.6 ps at FF, hold met at every corner, and no hold
-       buffer on the 2,484 SRAM input bits
+     - clock tree of the routed base (``make clock-report`` in the
+       clean-checkout run of a780393): least lead 99.7 ps at TT and 79.5 ps
+       at FF, and hold met at every corner in sign-off
    * - R8
      - An 18 um channel with a 2 um halo leaves 14 um rows, and rows that
        narrow beside a macro get no taps. The left arm left a strip of

@@ -747,6 +747,17 @@ cycle from the bank control register to the macro pins (R1 to R2) loses it,
 and that path is a short local wire inside the pair. At SS the buffers are
 slower and the lead is larger, and the budget below counts only 80 ps of it.
 
+The tree is built on the router's estimates from the kit's extraction rules,
+because the routed clock nets carry about twice M5's resistance once their
+vias are counted (39.3 ohm and 0.147 fF a micron). After routing, clock cells
+that reach only early registers are swapped from SLVT to LVT, and leaf
+buffers whose registers all arrive early are taken one size down, both
+judged on late arrivals at SS. The swaps even out SS well, but not TT in
+proportion. The routed base misses the plan at TT, with 41.8 ps of skew and
+335.9 ps of insertion delay (32.4 ps of skew at SS), while the SRAM lead
+holds (99.7 ps at TT, 79.5 ps at FF) and the registers on port paths stay
+within 28.1 ps of the mean arrival.
+
 Scan chains
 -----------
 
@@ -827,6 +838,34 @@ raised clock takes 34.3 ps from every path.
 The limit is (period x share - 28.3 ps) / 1.05. R3 to R4 has the least room,
 239 ps in the raised revision.
 
+The routed base of the deciding run (``make path-classes``) has this much
+setup slack at SS in each class. The SRAM's figures rest on its typical view
+with a 10% derate, so they are estimates: a compiled memory whose slow view
+is slower than the abstract by less than its class's slack keeps the block
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - At 943.3 ps
+     - At 909.0 ps
+   * - Register to register
+     - 168.7 ps
+     - 134.4 ps
+   * - Into the SRAMs (R1 to R2, write data)
+     - 114.0 ps
+     - 79.7 ps
+   * - Out of the SRAMs (R2 to R3)
+     - 335.7 ps
+     - 301.4 ps
+   * - Input port to register
+     - 130.4 ps
+     - 111.6 ps
+   * - Register to output port
+     - 192.4 ps
+     - 171.8 ps
+
 The port budgets below are the delays outside the block, counted from the mean
 clock arrival.
 
@@ -877,21 +916,28 @@ is a script on that database with a sign-off configuration of its own and a
 table of what is frozen.
 
 ``make eco`` runs the rounds (``eco/round.tcl``). A round reads the routed
-database and its extracted wires at the slow and the fast corner, reads the
-constraints at 909.0 ps, and repairs only where setup slack is under 10 ps
-or hold slack is negative. It then routes the changed nets again, counts the
+database, extracts its wires as sign-off does and reads them at the slow and
+the fast corner, reads the constraints at 909.0 ps, and repairs only where
+setup slack is under 10 ps or hold slack is under 2 ps, the flow's largest
+hold optimism against sign-off. It then routes the changed nets again,
+extracts them again, counts the
 cells that it added, resized, moved or removed against its start, and hands
 the database to the flow's final report and GDS merge. ``make eco-equiv``
 proves the raised netlist equal to the RTL, and ``make signoff-raised`` runs
 sign-off on it with ``signoff/ilb_raised.toml``, which holds the same limits
 and freezes ports, pins, outline, function, clock tree and the M8 and M9
-grid against the base database.
+grid against the base database. Its goals are the revision's own targets:
+the 909.0 ps period and at most 3% of the placed cells touched over all
+rounds.
 
 Because leakage recovery kept 40 ps of setup slack, the first round finds
-the raised clock met at both corners and touches no cell, and the raised
+the raised clock met at both corners and touches no cell (79.1 ps of setup
+and 7.3 ps of hold at 909.0 ps on the deciding base), and the raised
 database is the base database. Sign-off's check of what is frozen refuses a
-final layout that equals its start, so that item stays open as a fault of
-the command, and the round's count of touched cells stands in for it.
+final layout that equals its start, so that item, and the goal on touched
+cells that its figures feed, stay open as faults of the command, and the
+round's count of touched cells stands in for them. The round's repair path
+has not yet run on a change in a signed-off database.
 
 Sign-off
 --------

@@ -21,3 +21,9 @@ eco_raised_round1,3,eco,36.9,0.0,10.5,,,
 signoff_raised_first,3,signoff,69.0,0.0,10.1,,0,9867.2
 signoff_raised,3,signoff,69.0,0.0,10.1,,0,9867.2
 flow_vs_signoff_eco_after,3,eco,69.1,0.0,10.1,,,
+scan_reorder_cts,3,cts,,,,,,
+clock_rules_trial,3,route,79.1,0.0,4.5,,,
+power_grid_m8half,3,signoff,99.9,0.0,7.8,,0,
+signoff_preview_b16cb25,3,signoff,,,,,,
+signoff_closure,3,signoff,108.6,0.0,7.3,,0,8829.4
+eco_raised_closure_round1,3,eco,79.1,0.0,7.3,,,
