@@ -25,7 +25,37 @@ In scan shift mode both clocks run at the shift period given in :doc:`spec`.
 The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
 the mean clock arrival at the block's registers, and the detector and decoder
-must meet them outside the block.
+must meet them outside the block. The arrivals at the registers of the
+routed base, from the clean-checkout run of a780393 (``make clock-report``),
+are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, earliest to latest
+     - ``clk``, mean
+     - ``pclk``, earliest to latest
+     - ``pclk``, mean
+   * - SS
+     - 385.9 to 418.4 ps
+     - 402.5 ps
+     - 118.2 to 122.3 ps
+     - 120.2 ps
+   * - TT
+     - 294.0 to 335.9 ps
+     - 312.6 ps
+     - 86.9 to 91.6 ps
+     - 89.2 ps
+   * - FF
+     - 243.3 to 292.7 ps
+     - 264.7 ps
+     - 70.6 to 76.5 ps
+     - 73.2 ps
+
+The SRAM macros are clocked ahead of the registers of their pair, by at
+least 99.7 ps at TT and 79.5 ps at FF. The chip's tree sees only the
+``clk`` and ``pclk`` pins.
 
 Resets and reset sequencing
 ---------------------------
@@ -52,8 +82,40 @@ drops every pass and stream in flight at a core reset. A decoder write stream
 that continues across it is counted as an error, and the detector must start
 again from the first beat that the block offers afterwards.
 
-Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. The block has
-eight scan chains, and chain 7 is clocked by ``pclk``.
+A core reset alone frees every slot, drops every queue and stream in flight
+and clears the core's counters. The APB registers keep their values, and no
+pass starts until the core has them again. An APB reset alone returns the
+APB registers to their defaults and lowers ``sts_irq``. The core runs on
+with its current control values until the defaults arrive, and keeps its
+counters. :doc:`interface` (Resets) gives every case.
+
+Scan
+----
+
+Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. For test, set
+``scan_mode`` to 1, which bypasses the synchronizers and reset
+synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 2,041 to 2,043
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+   * - 7
+     - ``pclk``
+     - 149
+     - ``scan_in[7]``, ``scan_out[7]``
+
+Each link inverts, because the kit's scan flop has only an inverted output,
+so a chain of odd length returns the shifted data inverted. The chains take
+40% of their clock's period at the scan ports, in both modes. Every chain is
+flushed through in ``make scan-shift`` on the routed netlist.
 
 Detector rule for new sectors
 -----------------------------
@@ -126,19 +188,21 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the straps of the block's top mesh on M8 and M9, which
-are its supply pins. The block's own drop is measured with the M9 straps fed
-along their whole length, so feed them from the chip's grid at as many points
-as it allows. The chip must not route its own signals on M8 or M9 over the
-block.
+are its supply pins. M9 runs vertically, 1.6 um wide, with a strap of each
+net every 21.6 um. M8 runs horizontally, 0.544 um wide, with a strap of each
+net every 10.8 um. The block's own drop is measured with the M9 straps fed
+along their whole length, so drop the chip's grid onto every M9 strap, at as
+many points along it as the chip's bumps allow. The chip must not route its
+own signals on M8 or M9 over the block.
 
 The block is held to a static IR drop of 3% per rail, measured from its own
 M9 pins at TT with 3 mW in each SRAM macro. In a hierarchy the limit is shared
 out between the levels, because their drops add. The block's grid was
-designed for half of the limit. Sign-off on the routed base measures 114.2 mW
-and a drop of 1.85% (12.9 mV) inside the block, so the chip's drop down to the
-block's pins must stay under 1.15% (8.1 mV). Both figures are estimates,
-because the SRAM's Liberty has a typical view only and its power is taken at
-3 mW a macro.
+designed for half of the limit. Sign-off on the routed base measures
+113.9 mW and a drop of 1.05% (7.36 mV) inside the block, so the chip's
+drop down to the block's pins must stay under 1.95% (13.6 mV). Both
+figures are estimates, because the SRAM's Liberty has a typical view only and
+its power is taken at 3 mW a macro.
 
 Views
 -----
@@ -185,3 +249,62 @@ so that a hold arc into the block reads what sign-off reads of the flat block.
 The LEF's size is the bounding box. Its obstructions cover the L only, and
 the block has no shape in the notch, so the calibration block can be placed
 there without a blockage of its own.
+
+Apply the chip's derates to the block's timing views too, and do not exempt
+the block's cell from them. The views carry no derate of their own. Timed
+with the hand-off SDC's 5% derates they agree with the routed block within
+1.0 ps at every port and corner, and without them every output reads 20 to
+34 ps better than the block (run record "Hand-off views against the routed
+block").
+
+The hand-off SDC counts its port delays from clock pins of registers inside
+the block (``-reference_pin``), which a chip-level SDC cannot name. At the
+chip, count the block's port budgets from the mean register arrival given
+under Clocks above. The two resets' only bound is one period that ignores
+clock latency, and the timing view measures it from the clock pin. Take
+their slack from the block's own figures, which are over 800 ps at every
+corner. ``apb_paddr[1:0]`` and ``apb_pwdata[31:4]`` have no load in the
+block and no arc in the view.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Database
+     - Sign-off
+   * - base
+     - 943.3 ps (1.06 GHz)
+     - ``build/final`` from ``make final``
+     - ``signoff/ilb.toml``
+   * - raised
+     - 909.0 ps (1.10 GHz)
+     - ``build/eco`` from ``make eco``
+     - ``signoff/ilb_raised.toml``
+
+The raised revision is a timing ECO on the base database. Its ports, pins,
+outline, clock tree and M8 and M9 grid are frozen, so either revision fits
+the same place in the chip. In the release the ECO round touched no cell, so the raised database is the
+base layout with the core clock constrained at 909.0 ps, and the same views
+serve it with the raised SDC.
+
+Known limits
+------------
+
+- The SRAM macro has a typical Liberty view only, with a 10% derate at
+  every corner. Every figure that rests on it is an estimate: the setup
+  slack of paths into and out of the SRAMs, the hold at their inputs, and
+  the SRAMs' share of the power and IR drop. The worst setup slack at SS of
+  the SRAM read path (R2 to R3) is 335.7 ps and that of the SRAM inputs
+  114.0 ps in the base revision, so a compiled memory's slow view may be
+  that much slower before the block misses its clock.
+- DRC was read with the kit's deck on 198 of 990 of the die's windows, and
+  judged only for the classes beyond a stock block's.
+- The kit has no antenna rules, so no antenna check was made. Nets that
+  cross into the SRAM abstract have no antenna values either.
+- The clock tree misses the plan's register skew and insertion delay at TT
+  (see Clocks above). Sign-off's own clock checks pass.
+

@@ -1,6 +1,48 @@
 Raised revision, ECO round 1
 ============================
 
+Round 1 after closure
+---------------------
+
+The deciding run (``make signoff`` in a clean checkout of a780393, run
+record "Sign-off after closure") ran round 1 on the rebuilt base at
+909.0 ps. The round now extracts its start as sign-off does and times
+without the router's joint-input model, so its figures are sign-off's
+(run record "Flow timing against sign-off"). It repairs below 10 ps of setup
+slack or 2 ps of hold slack.
+
+::
+
+  eco: round 1 at 909.0 ps on build/final/ilb.odb
+  eco: before round 1: setup WNS 79.1 ps, TNS 0.0 ps, hold WNS 7.3 ps, TNS 0.0 ps
+  eco: round 1 touched 0 of 63373 cells (0.00%): 0 added, 0 resized, 0 moved, 0 removed
+
+=======  ===========  ========  ===========  ========  ================
+Round    Setup WNS    TNS       Hold WNS     TNS       Cells touched
+=======  ===========  ========  ===========  ========  ================
+1        +79.1 ps     0         +7.3 ps      0         0 of 63,373
+=======  ===========  ========  ===========  ========  ================
+
+The round touched nothing, so the raised database is again the base
+database with its own final report and GDS, and the round's repair path has
+not run on a change in a signed-off database. (A forced round with a 75 ps
+setup goal on the earlier base added 72 cells and resized 5, and re-extracted
+them; that database was not signed off, run record "Flow timing against
+sign-off".) ``make eco-equiv`` proved the raised netlist equal to the RTL.
+
+Sign-off of the raised database at 909.0 ps (the same run) ended
+``SIGNOFF OPEN ilb_raised (not signed off): 27 passed; open: frozen,
+goals``. The frozen check stopped with "frozen.start is the final layout
+itself", and the goal ``eco_touched_pct`` had no figure, since it is made
+from that check's cell counts. Both stand in ``signoff/pending`` as
+``tool:`` rows. Setup WNS in ``func`` is +79.7 ps at SS (an SRAM input),
++193.2 at TT and +251.9 at FF, hold +18.0, +12.8 and +7.3 ps, power
+116.1 mW and the drop 1.07%, and every other check passes. The run record
+"Sign-off after closure" gives the figures before and after.
+
+Round 1 on the base of 5cfebcb
+------------------------------
+
 ``make eco`` ran round 1 of the timing ECO on the signed-off base database
 (run record of the sign-off on the frozen outline), at 909.0 ps. The round
 times both corners on the base's extracted wires and repairs only below
