@@ -27,3 +27,5 @@ power_grid_m8half,3,signoff,99.9,0.0,7.8,,0,
 signoff_preview_b16cb25,3,signoff,,,,,,
 signoff_closure,3,signoff,108.6,0.0,7.3,,0,8829.4
 eco_raised_closure_round1,3,eco,79.1,0.0,7.3,,,
+signoff_release,3,signoff,108.6,0.0,7.3,,0,8829.4
+signoff_raised_closure,3,signoff,79.7,0.0,7.3,,0,8829.4

@@ -129,3 +129,23 @@ slack at SS is +134.4 ps (+102.6 ps before), the SRAM inputs +79.7 ps and
 the SRAM read path +301.4 ps. Shift mode is as in the base. Power at TT on the workload at 909.0 ps is 116.1 mW (116.4 before) and the
 static drop 7.49 mV, 1.07% (13.2 mV before), both estimates. Both open items
 are the ``tool:`` rows of ``signoff/pending``.
+
+Release run
+-----------
+
+``signoff run signoff/ilb.toml --release -j 4 --out build/signoff/release``
+ran on the same build as the base, beside the raised revision's sign-off:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 5806 s
+  PASS  drc          3 of 3 items passed, 6676 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ilb: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+Beyond the run above it adds the ``record`` check, which held 23 figures
+within 2% of ``runs/signoff.csv``, and it counts coverage (100%) and mutants
+(96.7% over all modules, 95.0% in control logic, survivors 7 and 90) by the
+design's own bench alone. Every other figure equals the base run's.
+
