@@ -4,11 +4,12 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of the interleave buffer is the commit tagged ``v1.0``. Its
-layout and every sign-off figure come from one run in a clean checkout of
-commit a780393. The commits after a780393 change documents, run records, the
-pending list and the settings of the hand-off view sessions, not the RTL,
-the constraints or the flow that builds the layout.
+Release 1.0 of the interleave buffer is commit bc30a21. Its layout and every
+sign-off figure come from one run in a clean checkout of commit a780393. The
+seven commits from a780393 to bc30a21 add documents, pictures, run records
+and one entry of the pending list, and make the hand-off views source the
+router's sign-off timing settings. None of them changes the RTL, the
+constraints or the flow that builds the layout.
 
 The release holds the RTL, the testbench and models, the constraints, the
 flow that builds both revisions from a clean checkout, the raised revision's
