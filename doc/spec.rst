@@ -728,9 +728,12 @@ The core clock enters at the bottom edge under the bank field. The tree serves
 about 12,000 flops, the clock gates and the 18 macro clock pins, and each pair
 has its own branch. At TT the planned insertion delay is under 300 ps and the
 skew between registers within 30 ps. Registers on port paths stay within 30 ps
-of the mean arrival, from which the port delays count. Clock nets use a rule
-of double width and double spacing on M5 to M7. Registers that load under a
-common enable of eight bits or more are gated through ``ilb_clock_gate``.
+of the mean arrival, from which the port delays count. Clock nets keep the
+least width on M5 to M7 and are routed there at double spacing. A double width
+is not allowed, because the PDK forbids even multiples of the least width on
+those layers (rules M5.W.3, M6.W.3 and M7.W.3), and the next width in its
+technology LEF is five times the least. Registers that load under a common
+enable of eight bits or more are gated through ``ilb_clock_gate``.
 
 The two macros of a pair hang one buffer level above the pair's registers, so
 that their clock leads those registers by at least 80 ps at TT and 60 ps at FF
