@@ -403,6 +403,73 @@ pass starts until it has arrived, so that the core never runs on defaults that
 ``CTRL`` does not show (S3). The core samples its copy when a sector enters.
 Counters cross back by a handshake that refreshes continuously.
 
+Array indices
+-------------
+
+Two arrays have a number of entries that is not a power of two, so the
+pointers that read them have codes past the last entry. They are the decoder
+port's FIFO (``fifo_q``, five entries) and, at ``WQ_DEPTH`` 3, each write
+queue (``entry_q``, three entries). Each pointer below is cleared by the
+synchronized core reset, and in every other cycle it either holds or steps
+by one, returning to 0 from the last entry. From the first reset on it can
+therefore hold only the codes of real entries, whatever the ports do. The step
+does not depend on the FIFO or queue count, so this holds even if an overflow
+occurred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - Read
+     - Pointer
+     - Returns to 0 from
+     - Steps on
+   * - ``fifo_q`` (entries 0 to 4) in ``ilb_dec_port``, into the output
+       register
+     - ``fifo_read_pointer``, 3 bits
+     - 4
+     - ``fifo_pop``: the output register is free and the FIFO holds a beat
+   * - ``entry_q`` (entries 0 to 2) in ``ilb_write_queue``, head address to
+       the bank arbiter
+     - ``head_pointer``, 2 bits
+     - 2
+     - ``head_grant``: the arbiter grants the head
+   * - ``entry_q``, data of the entry that is written to the SRAM
+     - ``release_pointer``, 2 bits
+     - 2
+     - ``release_entry``: the cycle after a grant
+
+The pointers use the synchronized reset synchronously, but the two ``clk``
+edges that release it both find it low, so every pointer is 0 when the core
+leaves reset, even if the clock was stopped while ``rst_n`` was low. At
+depths 1 and 2 the queue pointers return to 0 from ``WQ_DEPTH`` - 1 in the
+same way.
+
+At an unused code, simulation reads X and the netlist may return any value,
+which can differ from one synthesis to the next. That value is never used,
+because no pointer holds an unused code in functional operation. A pointer can
+take one only before the first reset or through the scan chains in test mode,
+and ``scan_mode`` changes only while both resets are asserted (see Clocks,
+resets and modes), so every pointer is cleared again before the core runs. A
+guard against the unused codes is not needed, and at the write-data read it
+would add logic to the worst SRAM input path, which ends at the macro's write
+data pins.
+
+No assertion, bench check or model bounds these pointers directly. The checks
+that exist cover parts of the argument:
+
+- The reset check that ``make bench`` and ``make bench-sim`` bind into every
+  unit (RTL only) checks that each pointer is 0 at every clock edge in reset.
+- The RTL asserts that the FIFO is never pushed while it holds five beats and
+  that no write queue is pushed while full without a release. Those keep the
+  contents of the entries right, not the pointers in range.
+- In the four-state runs, a FIFO read past the end would make
+  ``dec_rd_first``, ``dec_rd_last``, ``dec_rd_slot``, ``dec_rd_tag`` and
+  ``dec_rd_cw`` unknown while ``dec_rd_valid`` is high, which the bench
+  fails. A write-queue read past the end would show only where its unknown
+  address or data reached a port that the bench compares. The bank-pair model
+  counts queue entries and has no pointers.
+
 Memories
 --------
 
