@@ -96,6 +96,13 @@ Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. For test, set
 ``scan_mode`` to 1, which bypasses the synchronizers and reset
 synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz.
 
+The chip's test controller must change ``scan_mode`` only while it holds both
+``rst_n`` and ``presetn`` low, on entering test mode and on leaving it. A
+change while either reset is released can pulse that domain's internal reset,
+which clears the block's handshake outputs at once and can lose a detector or
+decoder beat (see :doc:`interface`, Resets). After test, release the resets as
+in the power-up sequence.
+
 .. list-table::
    :header-rows: 1
 

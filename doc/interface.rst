@@ -360,7 +360,8 @@ Test
    * - ``scan_mode``
      - in
      - Test mode: bypasses the synchronizers and reset synchronizers, and
-       enables every clock gate. Hold at 0 in functional mode.
+       enables every clock gate. Hold at 0 in functional mode. See Resets
+       for when it may change.
    * - ``scan_in[7:0]``
      - in
      - Chain inputs. Chain 7 is on ``pclk``, chains 0 to 6 on ``clk``.
@@ -397,6 +398,30 @@ values and ``sts_irq`` falls. The core keeps running on its current control
 values until the transfer that the end of the reset starts brings it the
 defaults. The core's counters are kept, and the APB copies show them again
 at their next refresh.
+
+**Test mode changes** (``scan_mode``). ``scan_mode`` may change only while
+``rst_n`` and ``presetn`` are both held low. Assert both resets, change
+``scan_mode``, and release them afterwards, when entering test mode and when
+leaving it. In each domain ``scan_mode`` and its complement select the internal
+reset between the reset port and the reset synchronizer. While the port is
+low, the synchronizer is cleared as well, so both inputs of the select are low
+and the internal reset stays asserted whatever ``scan_mode`` does. Once the
+reset has been released, both inputs are high, and a change of ``scan_mode``
+can give a short low pulse on that domain's internal reset. In the two cycles
+of a release, and in test mode with the port high, the synchronizer's output
+can still be low, and a change of ``scan_mode`` then asserts or releases the
+internal reset at once, off the clock.
+
+Such a pulse clears the flops of ``det_llr_ready``, ``det_ext_valid``,
+``dec_rd_valid``, ``dec_wr_ready`` and ``apb_pready`` at once, clock edge or
+not, and masks the same five outputs while it lasts. A valid that falls this
+way withdraws a beat that was never taken, and the next beat replaces it, so
+the stream loses that beat. A ready that falls stalls its stream or adds an
+APB wait state, but a pulse near a clock edge can be seen by some flops and
+not by others on either side of the port. If the pulse covers a clock edge,
+the registers of that domain with a synchronous reset can take their reset
+values too, in part of the domain only. After a pulse, reset the block
+before you use it again.
 
 Performance
 -----------

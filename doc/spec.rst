@@ -391,7 +391,13 @@ accepts a transfer while its logic is in reset, even with the clock stopped.
 Every clock-gated group with a reset value has the reset ORed into its gate
 enable, or a gated counter would keep its old value through a reset (R5). In
 ``scan_mode`` the synchronizers and reset synchronizers are bypassed, and scan
-chains never mix the two clocks.
+chains never mix the two clocks. The bypass selects each synchronized reset by
+``scan_mode`` and its complement, so a change of ``scan_mode`` after a reset is
+released can pulse that reset and clear the four asynchronously reset
+registers (``ready_q`` in ``ilb_skid_buffer`` and in ``ilb_apb_regs``,
+``extrinsic_valid_q`` in ``ilb_det_port``, ``read_valid_q`` in
+``ilb_dec_port``), and ``scan_mode`` may therefore change only while both
+resets are asserted (see :doc:`interface`, Resets).
 
 ``CTRL`` reaches the core by a request and acknowledge handshake through
 ``ilb_sync``. The APB side holds the value in a register that does not change
