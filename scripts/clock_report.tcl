@@ -41,27 +41,12 @@ if { $spef_file ne "estimate" && ![file exists $spef_file] } {
 
 # Read the libraries of one corner
 puts "clock_report: reading $corner libraries"
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
-read_liberty $lib_dir/fakeram_256x128.lib
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner_libraries $platform $corner
 
 # Read the design
 puts "clock_report: reading $design"
-if { [file extension $design] eq ".odb" } {
-  read_db $design
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_def $design
-}
+read_layout $platform $design
 
 # Read parasitics, then the constraints with the tree built
 if { $spef_file eq "estimate" } {
@@ -157,10 +142,10 @@ foreach clock {core_clk apb_clk} {
   set skew [expr { $high - $low }]
   lappend lines [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f" $clock [llength $times] $low $high $skew $mean]
   puts "clock_report: $clock has [llength $times] registers"
+  if { $skew > $skew_limit } {
+    lappend failures [format "%s: register skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
+  }
   if { $corner eq "TT" } {
-    if { $skew > $skew_limit } {
-      lappend failures [format "%s: register skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
-    }
     if { $high >= $insertion_limit } {
       lappend failures [format "%s: insertion delay %.1f ps not under %.0f ps" $clock $high $insertion_limit]
     }

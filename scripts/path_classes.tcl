@@ -31,23 +31,12 @@ foreach file [list $design $spef_file $sdc_file] {
 
 # Read the libraries of one corner
 puts "path_classes: reading $corner libraries"
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
-read_liberty $lib_dir/fakeram_256x128.lib
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner_libraries $platform $corner
 
 # Read the routed design, its parasitics and the constraints
 puts "path_classes: reading $design"
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $design
+read_layout $platform $design
 puts "path_classes: reading $spef_file"
 read_spef $spef_file
 set ::clock_tree_built 1
