@@ -157,3 +157,38 @@ bench-cases: $(TB_CASE_DIR)/sync_bypass/ilb_sync.sv $(TB_CASE_DIR)/reset_dropped
 
 # The bench's cases run with the cases of the project's other checks.
 checks-selftest: bench-cases
+
+# Pointer bounds
+# These runs bind a bound on the decoder port's FIFO read pointer and on the
+# two read pointers of every write queue into the RTL, in four states. The
+# bench does not count a bound that fires, so such a run can still print its
+# pass. It fails on the simulator's exit status and on the message instead.
+TB_BOUNDS     := tests/bounds/ilb_pointer_bounds.sv
+TB_BOUNDS_DIR := $(TB_BUILD)/bounds
+TB_BOUNDS_SIM  = $(SIM_CMD) -Itb --top ilb_tb $(TB_RTL) $(TB_MODELS) -v $(TB_CELLS) $(TB_SOURCES) $(TB_BOUNDS)
+
+.PHONY: bench-bounds bench-bounds-case
+
+bench-bounds:
+	@test -n "$(SIM_CMD)" || { echo "bench-bounds: SIM_CMD is not defined"; exit 1; }
+	@rm -rf $(TB_BOUNDS_DIR)/logs
+	@echo "bench-bounds: every run with the pointer bounds bound in"
+	$(call tb_run_all,$(TB_BOUNDS_SIM),$(TB_BOUNDS_DIR)/logs)
+	@! grep -H -m 1 'pointer bound:' $(TB_BOUNDS_DIR)/logs/*.log || { echo "bench-bounds: a pointer bound fired"; exit 1; }
+
+# Every bound one entry short. The backpressure run takes the FIFO read
+# pointer to 4 and each queue pointer to 2, so both kinds of bound must fire.
+TB_BOUNDS_CASE_LOG := $(TB_BOUNDS_DIR)/bounds_low.log
+
+bench-bounds-case:
+	@test -n "$(SIM_CMD)" || { echo "bench-bounds-case: SIM_CMD is not defined"; exit 1; }
+	@mkdir -p $(TB_BOUNDS_DIR)
+	@echo "bench-bounds-case: bounds one entry short, expecting the FIFO and write-queue bounds to fire"
+	@if $(TB_BOUNDS_SIM) -DPOINTER_BOUNDS_LOW +test=backpressure $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_BOUNDS_CASE_LOG) 2>&1; then echo "bench-bounds-case: the run passed with the bounds too low"; exit 1; fi
+	@grep -Eq 'pointer bound: .*\.u_dec_port\.u_fifo_read_bound: fifo_read_pointer is 4, past the last entry 3' \
+	  $(TB_BOUNDS_CASE_LOG) || { echo "bench-bounds-case: no FIFO bound failure"; tail -n 5 $(TB_BOUNDS_CASE_LOG); exit 1; }
+	@grep -Eq 'pointer bound: .*_queue\.u_(head|release)_bound: [a-z]+_pointer is 2, past the last entry 1' \
+	  $(TB_BOUNDS_CASE_LOG) || { echo "bench-bounds-case: no write-queue bound failure"; tail -n 5 $(TB_BOUNDS_CASE_LOG); exit 1; }
+	@grep -m 1 'fifo_read_pointer is' $(TB_BOUNDS_CASE_LOG)
+	@echo "bench-bounds-case: $$(grep -c 'pointer bound:' $(TB_BOUNDS_CASE_LOG)) pointers past their bound, failed as expected"
