@@ -461,8 +461,15 @@ guard against the unused codes is not needed, and at the write-data read it
 would add logic to the worst SRAM input path, which ends at the macro's write
 data pins.
 
-No assertion, bench check or model bounds these pointers directly. The checks
-that exist cover parts of the argument:
+``make bench-bounds`` checks these pointers directly. It binds an assertion
+into every decoder port and write queue that fails at any ``clk`` edge outside
+the synchronized reset where ``fifo_read_pointer`` is above 4, or
+``head_pointer`` or ``release_pointer`` is ``WQ_DEPTH`` or more, and runs the
+bench's default runs with it on the RTL in four states, at the default depth
+only. Its case, ``make bench-bounds-case``, lowers every bound by one entry and
+is seen to fail in the backpressure run, which takes the FIFO read pointer to
+4 and every queue pointer to 2. At commit 92f1215 all 13 runs passed and the
+case failed at all 37 pointers. The other checks cover parts of the argument:
 
 - The reset check that ``make bench`` and ``make bench-sim`` bind into every
   unit (RTL only) checks that each pointer is 0 at every clock edge in reset.
