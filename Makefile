@@ -301,8 +301,8 @@ test-model:
 
 # Continuous integration: the sign-off groups on the sources, the flow
 # through placement with its checks and their failure cases, equivalence of
-# the placed netlist, the early sign-off on the placed design, and the
-# project's own checks
+# the placed netlist, the early sign-off on the placed design, the project's
+# own checks, and the bench with the pointer bounds on the RTL
 .PHONY: ci
 ci:
 	$(MAKE) test-model
@@ -310,6 +310,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-cases
 	$(MAKE) checks-selftest
+	$(MAKE) bench-bounds
 	$(MAKE) reset-x-rtl
 	$(MAKE) scan-shift
 	$(MAKE) early

@@ -192,3 +192,6 @@ bench-bounds-case:
 	  $(TB_BOUNDS_CASE_LOG) || { echo "bench-bounds-case: no write-queue bound failure"; tail -n 5 $(TB_BOUNDS_CASE_LOG); exit 1; }
 	@grep -m 1 'fifo_read_pointer is' $(TB_BOUNDS_CASE_LOG)
 	@echo "bench-bounds-case: $$(grep -c 'pointer bound:' $(TB_BOUNDS_CASE_LOG)) pointers past their bound, failed as expected"
+
+# The case runs with the cases of the project's other checks.
+checks-selftest: bench-bounds-case
