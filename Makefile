@@ -175,7 +175,7 @@ extract_layout = @echo "extract: $(2) from $(1)"; \
   $(OPENROAD) -exit -no_init flow/extract.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 # Clock tree, routing, fill and GDS
-BACKEND_INPUTS = flow/route_config.mk flow/backend.mk flow/cts.tcl flow/test_ports.tcl \
+BACKEND_INPUTS = flow/route_config.mk flow/backend.mk flow/cts.tcl flow/clock_balance.tcl flow/test_ports.tcl \
                  flow/global_route_layers.tcl flow/global_route_check.tcl flow/route_repair.tcl \
                  flow/extract.tcl flow/final_rc.tcl
 FINAL_DIR      = build/final

@@ -23,8 +23,11 @@ export HOLD_SLACK_MARGIN  = 2
 
 # Clock tree
 # flow/cts.tcl builds the tree before the stage's own call, which then only
-# keeps it, and repairs timing against the port budgets. The SRAM lead is
-# counted on early arrivals at the fast corner.
+# keeps it, and repairs timing against the port budgets. Every cell of the
+# tree is SLVT, and the builder may copy clock gates to drive their
+# registers without buffers below them. The SRAM lead is counted on early
+# arrivals at the fast corner. An early branch is delayed by a buffer before
+# routing when it lies the pad gap or more before the skew window.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BACKEND_DIR)/cts.tcl
 export CTS_ARGS               = -keep_tree -apply_ndr none
@@ -35,6 +38,8 @@ export CTS_PAIR_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
 export CTS_PAIR_BRANCH_BUFFER = BUFx4_ASAP7_75t_SL
 export CTS_PAIR_SRAM_BUFFER   = BUFx8_ASAP7_75t_SL
 export CTS_SRAM_LEAD_TARGET   = 65
+export CTS_PAD_BUFFER         = BUFx4_ASAP7_75t_SL
+export CTS_PAD_GAP            = 12
 export SCAN_ENABLE_BUFFER     = BUFx12f_ASAP7_75t_L
 
 # Routing
@@ -46,15 +51,16 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BACKEND_DIR)/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 
 # After routing
-# flow/route_repair.tcl evens out the clock tree to the skew target (late
-# arrivals at the slow corner), repairs hold below the floor, and recovers
-# leakage down to the setup floor. The stock power recovery stays off.
-# The register skew at TT came out as large as the slow corner's late spread,
-# so the target lies 2 ps under the plan's 30 ps.
+# flow/route_repair.tcl evens out the clock tree to the skew target by cell
+# size (late arrivals at the slow corner, which a tree of one flavour
+# carries to the other corners), repairs hold below the floor, and recovers
+# leakage down to the setup floor. The stock power recovery stays off. The
+# target lies 2 ps under the plan's 30 ps, and no clock edge may pass the
+# clock slew limit.
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
 export RECOVER_POWER         = 0
 export CLOCK_SKEW_TARGET     = 28
-export CLOCK_LEAF_SLEW_LIMIT  = 60
+export CLOCK_LEAF_SLEW_LIMIT = 60
 export ROUTED_HOLD_FLOOR     = 2
 export RECOVERY_SLACK_FLOOR  = 40
 export RECOVERY_SLEW_LIMIT   = 200

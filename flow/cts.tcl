@@ -44,6 +44,54 @@ proc upper_clock_net { net } {
   return NULL
 }
 
+# Build the tree of SLVT cells alone. The clock gates come from the RTL as
+# LVT cells and are swapped for their SLVT twins, which have the same
+# footprint and function, so that every cell of the tree scales alike from
+# one corner to the next.
+set db [ord::get_db]
+proc slvt_twin { master } {
+  if { [regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> stem] } {
+    return [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  }
+  return NULL
+}
+
+# Place each clock gate at the centre of the registers that it drives. The
+# placer leaves a gate beside its enable logic, up to 150 um from its
+# registers, and the tree below the gate then needs an extra level.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set twin [slvt_twin [$inst getMaster]]
+  if { $twin != "NULL" } {
+    $inst swapMaster $twin
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] != $inst } {
+      lassign [$iterm getAvgXY] ok x y
+      if { $ok } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0) }]
+  set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+utl::info FLW 807 "Clock tree: $moved clock gates at the centre of their registers, as SLVT cells."
+
 # Estimate clock wires on M5, or from the extraction rules where the tools
 # give a way to
 set_wire_rc -clock -layer M5
@@ -117,8 +165,38 @@ foreach pair [lsort -integer [dict keys $sram_pins]] {
   utl::info FLW 804 "Clock tree: pair $pair branch drives [llength $loads] registers and gates."
 }
 
-# Build the trees of both clocks below the ports and the pair buffers
-clock_tree_synthesis -buf_list $::env(CTS_CLOCK_BUFFERS) -apply_ndr none
+# Build the trees of both clocks below the ports and the pair buffers. The
+# builder may copy a clock gate to each group of its registers, which takes
+# the buffers below the gate out of the clock path.
+clock_tree_synthesis -buf_list $::env(CTS_CLOCK_BUFFERS) -apply_ndr none -clone_clock_gates
+
+# Keep the tree in one flavour: the builder sizes the clock gates from both
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regexp {^(BUF|ICG)} [$master getName]] } {
+    continue
+  }
+  set twin [slvt_twin $master]
+  if { $twin == "NULL" } {
+    continue
+  }
+  set clocked 0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if { [sta::is_clock $pin] } {
+      set clocked 1
+    }
+  }
+  if { !$clocked } {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  $inst setDoNotTouch $kept
+  incr swapped
+}
+utl::info FLW 808 "Clock tree: $swapped LVT clock cells of the builder swapped to SLVT."
 
 # Hang each pair's SRAMs on the tree through a driver of their own. Its
 # small input keeps the 50 fF of the two clock pins off the nets that the
@@ -179,9 +257,15 @@ foreach pair [lsort -integer [dict keys $roots]] {
     $pair $levels [$tap_net getName] $lead]
 }
 
+# Even out the tree on the estimated wires
+source $::env(BACKEND_FLOW_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+balance_clock_tree estimated $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_LEAF_SLEW_LIMIT) 10 \
+  $::env(CTS_PAD_BUFFER) $::env(CTS_PAD_GAP)
+
 # Route clock nets at double spacing on M5 to M7. The width stays single:
-# the kit's rules allow only odd multiples of the least width there
-# (M5.W.3, M6.W.3, M7.W.3), and the next one is five times.
+# the kit's rules forbid even multiples of the least width there (M5.W.3,
+# M6.W.3, M7.W.3), and the next width of the technology LEF is five times.
 create_ndr -name clock_double_space -spacing {M5:M7 *2}
 assign_ndr -ndr clock_double_space -all_clocks
 
