@@ -22,12 +22,14 @@ early: $$(EARLY_INPUT)
 
 # The whole sign-off: the command on the routed base, the project's own
 # checks of the targets that it does not measure, then the raised revision's
-# ECO, its equivalence and its sign-off. Every step runs, and the target
+# ECO and its sign-off, and last the equivalence of both routed netlists,
+# which can take the longest. Every step runs, and the target
 # fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers eco-equiv signoff-raised path-classes
+SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers signoff-raised path-classes \
+                 final-equiv eco-equiv
 
-signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds final-equiv
+signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds
 	@echo "signoff: every check on the routed base and the raised revision"
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb || { status=1; failed="signoff"; }; \
