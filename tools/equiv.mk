@@ -26,7 +26,11 @@ EQCHECK_LIST    = $(subst $(eqcheck_space),$(eqcheck_comma)$(eqcheck_space),$(st
 .SECONDEXPANSION:
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
-# runs in the real build folder with every input one folder below.
+# runs in the real build folder with every input one folder below. It pairs
+# no register behind a copy of a clock gate, so the tree builder's copies are
+# merged back into their gate first, once tools/merge_gate_copies.py has
+# found that each copy takes the gate's clock, enable and test inputs through
+# buffers and inverter pairs alone.
 equiv: $$(EQCHECK_NETLIST) $$(EQCHECK_SYNTH)
 	@mkdir -p $(EQCHECK_DIR)
 	@work=$$(cd $(EQCHECK_DIR) && pwd -P) && \
@@ -35,9 +39,33 @@ equiv: $$(EQCHECK_NETLIST) $$(EQCHECK_SYNTH)
 	echo "eqcheck: reference from the RTL at WQ_DEPTH $(EQCHECK_DEPTH), without scan_out" && \
 	$(GATESYN) ref --top ilb -G WQ_DEPTH=$(EQCHECK_DEPTH) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  --remove-port scan_out --findings $$work/ref/findings.txt -o $$work/ref/ilb_ref.v $(EQCHECK_RTL) && \
-	echo "eqcheck: copy of $(EQCHECK_NETLIST) without scan_out" && \
-	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $$work/net/ilb_placed.v --top ilb --port scan_out && \
+	echo "eqcheck: copy of $(EQCHECK_NETLIST) without scan_out, with clock gate copies merged" && \
+	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $$work/net/ilb_ports.v --top ilb --port scan_out && \
+	python3 tools/merge_gate_copies.py $$work/net/ilb_ports.v $$work/net/ilb_placed.v && \
+	rm $$work/net/ilb_ports.v && \
 	cp -r $(dir $(EQCHECK_SYNTH))stages $$work/stages && \
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIST)|" tools/equiv_job.yaml > $$work/job.yaml && \
 	echo "eqcheck: proving in $$work" && \
 	cd $$work && $(EQCHECK) --config job.yaml
+
+# Cases of the merge: a copy that takes its gate's enable through two
+# inverters is merged, and one that takes another enable is refused
+GATE_COPY_CASE = tests/cases/gate_copies.v
+GATE_COPY_DIR  = build/checks/gate_copies
+
+.PHONY: equiv-merge-cases
+equiv-merge-cases:
+	@mkdir -p $(GATE_COPY_DIR)
+	@echo "equiv-merge-cases: a copy on its gate's enable"
+	@python3 tools/merge_gate_copies.py $(GATE_COPY_CASE) $(GATE_COPY_DIR)/merged.v
+	@! grep -q clone_1_u_gate_u_icg $(GATE_COPY_DIR)/merged.v || { echo "equiv-merge-cases: the copy is still there"; exit 1; }
+	@grep -q 'r1 (.CLK(gclk),' $(GATE_COPY_DIR)/merged.v || { echo "equiv-merge-cases: r1 is not on the gate"; exit 1; }
+	@echo "equiv-merge-cases: a copy on another enable, expecting 'pin ENA comes from'"
+	@sed 's/(.A(en),/(.A(other),/' $(GATE_COPY_CASE) > $(GATE_COPY_DIR)/other_enable.v
+	@if python3 tools/merge_gate_copies.py $(GATE_COPY_DIR)/other_enable.v $(GATE_COPY_DIR)/unused.v \
+	  > $(GATE_COPY_DIR)/other_enable.log 2>&1; then echo "equiv-merge-cases: the merge took a bad input"; exit 1; fi
+	@grep -q "pin ENA comes from" $(GATE_COPY_DIR)/other_enable.log || \
+	  { echo "equiv-merge-cases: failed without 'pin ENA comes from'"; cat $(GATE_COPY_DIR)/other_enable.log; exit 1; }
+	@echo "equiv-merge-cases: failed as expected"
+
+checks-selftest: equiv-merge-cases
