@@ -214,6 +214,15 @@ clock-report: $(FINAL_DIR)/ilb.gds
 	  $(OPENROAD) -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	  cat $(FINAL_DIR)/clock_$$corner.txt; done; exit $$status
 
+# Clock leaves of the routed design at each corner, by pair and branch
+.PHONY: clock-leaves
+clock-leaves: $(FINAL_DIR)/ilb.gds
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DIR)/ilb.def CLOCK_SPEF=$(FINAL_DIR)/ilb.spef \
+	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LEAVES_REPORT=$(FINAL_DIR)/clock_leaves_$$corner.txt \
+	  $(OPENROAD) -exit scripts/clock_leaves.tcl > $(FINAL_DIR)/clock_leaves_$$corner.log 2>&1 || exit 1; \
+	  head -n 24 $(FINAL_DIR)/clock_leaves_$$corner.txt; done
+
 # Worst setup slack at SS by path class, of both revisions: registers,
 # SRAM inputs, SRAM outputs and ports
 PATHS_ENV = PATHS_CORNER=SS PATHS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
