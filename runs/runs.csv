@@ -29,3 +29,14 @@ signoff_closure,3,signoff,108.6,0.0,7.3,,0,8829.4
 eco_raised_closure_round1,3,eco,79.1,0.0,7.3,,,
 signoff_release,3,signoff,108.6,0.0,7.3,,0,8829.4
 signoff_raised_closure,3,signoff,79.7,0.0,7.3,,0,8829.4
+clock_one_flavour_a,3,route,47.0,0.0,7.6,,,
+clock_balance_size_b,3,route,122.2,0.0,7.2,,,
+clock_pad_early_c,3,route,,,,,,
+clock_gate_copies_d,3,route,56.0,0.0,2.0,,,
+clock_gate_copies_e,3,route,63.9,0.0,2.2,,,
+clock_no_copies_f,3,route,49.5,0.0,7.6,,,
+clock_highest_cell_g,3,route,,,,,,
+clock_measured_size_h,3,route,81.4,0.0,6.2,,,
+signoff_preview_03978d3,3,signoff,,,,,,
+signoff_release_1_1,3,signoff,62.3,0.0,2.1,,0,9030.3
+eco_raised_1_1_round1,3,eco,41.7,0.0,2.2,,,
