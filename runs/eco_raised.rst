@@ -1,6 +1,41 @@
 Raised revision, ECO round 1
 ============================
 
+Round 1 on the base of release 1.1
+----------------------------------
+
+The deciding run of release 1.1 (``make signoff`` in a clean checkout of
+e99e2fd, run record "Sign-off of release 1.1") ran round 1 on the rebuilt
+base, whose clock tree is of one flavour, at 909.0 ps::
+
+  eco: round 1 at 909.0 ps on build/final/ilb.odb
+  eco: before round 1: setup WNS 41.7 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+  eco: round 1 touched 0 of 64680 cells (0.00%): 0 added, 0 resized, 0 moved, 0 removed
+
+=======  ===========  ========  ===========  ========  ================
+Round    Setup WNS    TNS       Hold WNS     TNS       Cells touched
+=======  ===========  ========  ===========  ========  ================
+1        +41.7 ps     0         +2.2 ps      0         0 of 64,680
+=======  ===========  ========  ===========  ========  ================
+
+The round repairs below 10 ps of setup slack or 2 ps of hold slack, and
+neither was reached, so it touched nothing again and the raised database is
+the base database. ``make eco-equiv`` proved the raised netlist equal to the RTL
+(EQUIVALENT), with the 432 copies of clock gates merged into their 94 gates
+first.
+
+Sign-off of the raised database at 909.0 ps (the same run) ended
+``SIGNOFF OPEN ilb_raised (not signed off): 27 passed; open: frozen,
+goals``. The frozen check stopped with "frozen.start is the final layout
+itself", and the goal ``eco_touched_pct`` with "this run measured no figure
+cells_added", since it is made from that check's cell counts. Both stand in
+``signoff/pending`` as ``tool:`` rows, with these messages. Setup WNS in
+``func`` is +43.5 ps at SS, +168.0 at TT and +233.9 at FF, hold +14.5, +7.4
+and +2.1 ps, power 118.2 mW and the drop 1.07%, and every other check
+passes. The worst setup path at SS runs from the port ``dec_rd_ready``, as
+in the base.
+
+
 Round 1 after closure
 ---------------------
 

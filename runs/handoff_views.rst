@@ -1,6 +1,44 @@
 Hand-off views against the routed block
 =======================================
 
+Release 1.1
+-----------
+
+``make handoff`` and ``make views-compare`` ran on the clean-checkout build
+of e99e2fd, the database of release 1.1, beside its sign-off. The views
+time every port as the block does, and the abstract matches the layout::
+
+  views: worst difference of view from block, limit 5 ps
+    SS: setup -1.0 ps at dec_rd_data[10], hold -0.5 ps at dec_rd_data[104]
+    TT: setup -0.8 ps at dec_rd_data[26], hold -0.4 ps at dec_rd_data[3]
+    FF: setup -0.6 ps at dec_rd_data[58], hold -0.4 ps at det_ext_data[2]
+  views: PASS: the views time every port as the block does
+  views: PASS: the abstract matches the layout
+
+With the hand-off constraints the decoder inputs read less hold slack than
+in 1.0, in the flat block and the views alike:
+
+=======  ========================  ========================
+Corner   Decoder inputs, hold 1.0  Decoder inputs, hold 1.1
+=======  ========================  ========================
+SS       +8.3 ps                   +4.3 ps
+TT       +10.3 ps                  -0.4 ps
+FF       +4.6 ps                   -5.6 ps
+=======  ========================  ========================
+
+The hand-off constraints are written in the TT session of ``make handoff``,
+where the sign-off helper takes the register nearest the mean clock arrival
+(``u_dec_port.g_fifo[2].u_entry.q[3]``) as the reference of every port
+delay. In the open timer that register arrives 10.3 ps before the mean at
+SS, 6.9 ps at TT and 5.7 ps at FF, so a zero minimum input delay counted
+from it leaves the decoder's inputs that much less hold time. Sign-off's
+sessions take a reference near the mean at each corner and read +2.1 ps of
+hold at FF on the whole block. The views' hold arcs themselves are right
+(within 0.5 ps of the block); the hand-off constraints are not changed in
+this release, and the integration notes give the chip's hold at these
+inputs.
+
+
 The hand-off views of the base revision were compared with the routed
 database that they were written from. The database is the one that a clean
 checkout of commit a780393 built (``build/final`` of that checkout), copied
