@@ -26,7 +26,7 @@ The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
 the mean clock arrival at the block's registers, and the detector and decoder
 must meet them outside the block. The arrivals at the registers of the
-routed base, from the clean-checkout run of a780393 (``make clock-report``),
+routed base, from the clean-checkout run of e99e2fd (``make clock-report``),
 are these.
 
 .. list-table::
@@ -38,23 +38,23 @@ are these.
      - ``pclk``, earliest to latest
      - ``pclk``, mean
    * - SS
-     - 385.9 to 418.4 ps
-     - 402.5 ps
-     - 118.2 to 122.3 ps
-     - 120.2 ps
+     - 322.4 to 363.2 ps
+     - 339.1 ps
+     - 105.7 to 111.2 ps
+     - 107.6 ps
    * - TT
-     - 294.0 to 335.9 ps
-     - 312.6 ps
-     - 86.9 to 91.6 ps
-     - 89.2 ps
+     - 250.5 to 292.2 ps
+     - 265.8 ps
+     - 79.8 to 84.9 ps
+     - 81.8 ps
    * - FF
-     - 243.3 to 292.7 ps
-     - 264.7 ps
-     - 70.6 to 76.5 ps
-     - 73.2 ps
+     - 212.5 to 256.9 ps
+     - 227.3 ps
+     - 66.8 to 71.7 ps
+     - 68.8 ps
 
 The SRAM macros are clocked ahead of the registers of their pair, by at
-least 99.7 ps at TT and 79.5 ps at FF. The chip's tree sees only the
+least 81.6 ps at TT and 68.9 ps at FF. The chip's tree sees only the
 ``clk`` and ``pclk`` pins.
 
 Resets and reset sequencing
@@ -202,14 +202,20 @@ along their whole length, so drop the chip's grid onto every M9 strap, at as
 many points along it as the chip's bumps allow. The chip must not route its
 own signals on M8 or M9 over the block.
 
+The block's power at TT on the workload, with each SRAM at its Liberty view,
+is 61.9 mW: the clock tree (its buffers and clock gates, with the clock wires
+that they drive) 5.2 mW, the other logic and the flops 3.0 mW, and the 18
+SRAMs 53.7 mW (2.98 mW each). Plan the chip's supply with these figures.
+
 The block is held to a static IR drop of 3% per rail, measured from its own
-M9 pins at TT with 3 mW in each SRAM macro. In a hierarchy the limit is shared
-out between the levels, because their drops add. The block's grid was
-designed for half of the limit. Sign-off on the routed base measures
-113.9 mW and a drop of 1.05% (7.36 mV) inside the block, so the chip's
-drop down to the block's pins must stay under 1.95% (13.6 mV). Both
-figures are estimates, because the SRAM's Liberty has a typical view only and
-its power is taken at 3 mW a macro.
+M9 pins at TT. For that case the specification's limits add 3 mW to each
+SRAM macro, so sign-off takes 115.9 mW for the routed base, of which the
+SRAMs 107.7 mW, and measures a drop of 1.05% (7.36 mV) inside the block. In
+a hierarchy the limit is shared out between the levels, because their drops
+add. The block's grid was designed for half of the limit, so the chip's drop
+down to the block's pins must stay under 1.95% (13.6 mV). The power and drop
+figures come from the clean-checkout run of e99e2fd and are estimates,
+because the SRAM's Liberty has a typical view only.
 
 Views
 -----
@@ -305,13 +311,24 @@ Known limits
   every corner. Every figure that rests on it is an estimate: the setup
   slack of paths into and out of the SRAMs, the hold at their inputs, and
   the SRAMs' share of the power and IR drop. The worst setup slack at SS of
-  the SRAM read path (R2 to R3) is 335.7 ps and that of the SRAM inputs
-  114.0 ps in the base revision, so a compiled memory's slow view may be
+  the SRAM read path (R2 to R3) is 301.3 ps and that of the SRAM inputs
+  143.2 ps in the base revision, so a compiled memory's slow view may be
   that much slower before the block misses its clock.
 - DRC was read with the kit's deck on 198 of 990 of the die's windows, and
   judged only for the classes beyond a stock block's.
 - The kit has no antenna rules, so no antenna check was made. Nets that
   cross into the SRAM abstract have no antenna values either.
-- The clock tree misses the plan's register skew and insertion delay at TT
-  (see Clocks above). Sign-off's own clock checks pass.
+- The hand-off constraints count every port delay from one register, which
+  the sign-off command's procedure ``at_mean_arrival`` chose in the TT
+  session of ``make handoff``. It arrives 5.7 to 10.3 ps before the block's
+  mean clock arrival, so with those constraints and a zero minimum input
+  delay the decoder's inputs read -0.4 ps of hold at TT and -5.6 ps at FF,
+  where sign-off, which takes a reference near the mean at each corner,
+  reads no hold miss. Hold the decoder's inputs for at least 6 ps after the
+  mean clock arrival at FF, or time them against the views' hold arcs with
+  the chip's own clock arrivals.
+- The clock tree misses the plan's register skew of 30 ps at every corner
+  (40.8 ps at SS, 41.6 ps at TT, 44.4 ps at FF) and meets its insertion
+  delay at TT (see Clocks above). Sign-off's own clock checks pass, with the
+  registers on port paths within 29.6 ps of the mean arrival.
 

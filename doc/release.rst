@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of the interleave buffer is the commit that writes these notes. Its layout and every
+sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record`` run in
+a clean checkout of commit e99e2fd, with an empty ``build/`` and an empty
+``HOME``, and from the release run on the same build. The commits from
+e99e2fd to the release add documents, run records and a make target for the
+clock leaf report, and renew the pending list and the recorded figures. None
+of them changes the RTL, the constraints or the flow that builds the layout.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.0 built its clock tree of SLVT buffers with LVT and SLVT clock
+gates, and evened it out after routing by swapping clock cells over early
+registers from SLVT to LVT, judged at SS. LVT slows against SLVT by a
+different factor at each corner, so the tree balanced at SS (32.4 ps of
+register skew) spread at TT (41.8 ps) and FF (49.4 ps), and the added LVT
+stages put the latest register at 335.9 ps at TT against the plan's 300 ps.
+Release 1.1 changes the clock tree alone:
+
+- Every clock cell is SLVT. The clock gates, instantiated in the RTL as
+  ``ICGx1_ASAP7_75t_L``, are swapped in the layout for their SLVT twins
+  before the tree is built, and any LVT cell that the builder sizes into the
+  tree afterwards. The equivalence proofs take a clock gate as an enable, so
+  the swap needs no change to the RTL.
+- Each clock gate is placed at the centre of the registers that it drives
+  (the placer had left them up to 149 um away), and the tree builder may
+  copy a gate next to each group of its registers: 587 gates and copies in
+  place of 165 gates. Most gated registers then hang on a gate with no buffer
+  below it, which took the latest register under 300 ps at TT.
+- The tree is evened out by cell size only, before and after routing. The
+  Vt swaps are gone.
+- The project's equivalence job merges the copies of each gate back into the
+  gate, after checking that each copy takes the gate's clock, enable and test
+  inputs through buffers and inverter pairs alone, because the equivalence
+  tool pairs no register behind a copy.
+
+The run record "Clock tree of one flavour" gives the analysis of 1.0's tree
+and eight trials, and "Sign-off of release 1.1" the figures of both
+releases side by side.
+
+Verdicts of 1.1
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+     - Run
+   * - base
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+       e99e2fd
+   * - raised
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF OPEN``, 27 checks passed; open on ``frozen`` and the goal on
+       touched cells, both ``tool:`` rows
+     - the same run
+   * - base, release bars
+     - 943.3 ps
+     - ``SIGNOFF PASS``, 29 checks passed; the ``record`` check 23 of 23
+       within 2%
+     - ``signoff run signoff/ilb.toml --release`` on the same build
+
+The release run counts coverage and mutants by the design's own bench
+alone (lines and branches 100%, mutants 29 of 30 and 19 of 20, the
+survivors 7 and 90 as in 1.0) and ran beside the raised revision's sign-off
+on the same build. The project's own checks of the same run all passed but
+the clock report, and the hand-off views passed their comparison with the
+block.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner: 40.8 ps at SS,
+  41.6 ps at TT and 44.4 ps at FF (``make clock-report``). The insertion
+  delay (292.2 ps at TT) and the SRAM lead (81.6 ps at TT, 68.9 ps at FF)
+  meet the plan. The latest registers sit behind long gated nets of pairs 4
+  and 5, whose routing moves them by up to 20 ps. The item stands in
+  ``signoff/pending`` with eight recorded trials.
+- The tree costs 2.0 mW more clock power than 1.0's (5.2 mW at TT), 913
+  more hold buffers (5,111, of which 893 on scan links), and 46.3 ps of
+  setup slack at SS (+62.3 ps, at a decoder port path whose register
+  arrives early).
+- The raised revision's ECO round touched no cell again, so the raised
+  database is the base database, and the two items of sign-off's ``frozen``
+  check stand in ``signoff/pending`` as faults of the command.
+- The items open at 1.0 that 1.1 did not change remain: survivor 90 of the
+  mutants, the SRAM's typical-only view, DRC read on 198 of 990 windows.
+
 Release 1.0
 -----------
 
@@ -17,8 +112,8 @@ ECO, the sign-off configurations, and the records of every run that decided
 the design. ``make signoff`` rebuilds and judges both revisions,
 and ``make handoff`` writes the views that chip integration takes.
 
-Verdicts
---------
+Verdicts of 1.0
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +147,7 @@ records comes from that one run of a780393, so the release's figures and the
 README's are the same.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,21 +165,21 @@ Contents
    * - Flow of the base revision
      - ``flow/``, ``Makefile``
    * - Timing ECO of the raised revision, with its rounds and proofs
-     - ``eco/``, ``runs/eco_raised.rst``
+     - ``eco/``, run record "Raised revision, ECO round 1"
    * - Sign-off configurations and pending items
      - ``signoff/``
    * - Hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
        SDC)
-     - ``make handoff``, compared with the block in
-       ``runs/handoff_views.rst``
+     - ``make handoff``, compared with the block in the run record
+       "Hand-off views against the routed block"
 
-Open at release
----------------
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - The clock tree misses the plan at TT: register skew 41.8 ps against
   30 ps and insertion delay 335.9 ps against 300 ps (``make clock-report``).
-  Sign-off's own clock checks pass. ``runs/clock_tree_extraction.rst``
-  gives the cause and the trials.
+  Sign-off's own clock checks pass. The run record "Clock tree on sign-off's
+  extraction" gives the cause and the trials.
 - The raised revision's ECO round touched no cell, so the raised database is
   the base database, and sign-off's ``frozen`` check cannot judge it. That
   item and the goal on touched cells stand in ``signoff/pending`` as faults

@@ -815,9 +815,10 @@ those layers (rules M5.W.3, M6.W.3 and M7.W.3), and the next width in its
 technology LEF is five times the least. Registers that load under a common
 enable of eight bits or more are gated through ``ilb_clock_gate``.
 
-The two macros of a pair hang one buffer level above the pair's registers, so
-that their clock leads those registers by at least 80 ps at TT and 60 ps at FF
-(R7). The path that the macros do not share with the registers is one or two
+The two macros of a pair hang on the tree through a driver of their own,
+beside their clock pins, whose input taps the tree at the pair's root or as
+many levels above it as give the lead, so that their clock leads the pair's
+registers by at least 80 ps at TT and 60 ps at FF (R7). The path that the macros do not share with the registers is one or two
 cells long, so OCV on it stays near 5 ps. Hold at a macro input at FF is then
 60 + 34 (clock to output of the launching flop) - 50 (macro hold) - 8
 (uncertainty) - 5 (OCV) = 31 ps. The 138 inputs of each macro need no hold
@@ -832,14 +833,31 @@ slower and the lead is larger, and the budget below counts only 80 ps of it.
 
 The tree is built on the router's estimates from the kit's extraction rules,
 because the routed clock nets carry about twice M5's resistance once their
-vias are counted (39.3 ohm and 0.147 fF a micron). After routing, clock cells
-that reach only early registers are swapped from SLVT to LVT, and leaf
-buffers whose registers all arrive early are taken one size down, both
-judged on late arrivals at SS. The swaps even out SS well, but not TT in
-proportion. The routed base misses the plan at TT, with 41.8 ps of skew and
-335.9 ps of insertion delay (32.4 ps of skew at SS), while the SRAM lead
-holds (99.7 ps at TT, 79.5 ps at FF) and the registers on port paths stay
-within 28.1 ps of the mean arrival.
+vias are counted (39.3 ohm and 0.147 fF a micron).
+
+Every cell of the tree is SLVT, so that the tree scales alike from one
+corner to the next and a balance found at SS holds at TT and FF. The clock
+gates, which the RTL instantiates as ``ICGx1_ASAP7_75t_L``, are swapped in the
+layout for ``ICGx1_ASAP7_75t_SL``, which has the same footprint and function,
+and any LVT cell that the builder sizes into the tree is swapped the same way.
+Before the tree is built, each gate is placed at the centre of the registers
+that it drives. The builder may copy a gate next to each group of its
+registers, so that most gated registers hang on a gate or its copy with no
+buffer below it (587 gates and copies for the 165 gates of the RTL). Each
+copy takes the gate's enable and test inputs, through buffers where repair
+adds them.
+
+The tree is then evened out by cell size alone, on late arrivals at SS: a
+branch whose registers all arrive before the skew window gets a smaller
+cell, the drivers of the latest registers get larger ones, and a step that
+gains nothing is taken back. Before routing, a branch a buffer or more
+early gets a buffer at its input. The routed base reads 40.8 ps of register
+skew at SS, 41.7 ps at TT and 44.4 ps at FF, with the latest register at
+292.2 ps at TT, and the SRAMs lead their pair's registers by at least
+81.6 ps at TT and 68.9 ps at FF. The skew misses the plan's 30 ps at every
+corner. The latest registers are write-queue entries of pairs 4 and 5,
+whose branches run through long gated nets, and routing adds 13 to 30 ps to
+such nets over the estimate where the clock wires detour.
 
 Scan chains
 -----------
@@ -859,7 +877,7 @@ ordered again, clock leaf by clock leaf, and cut into the same chains. A link
 between two flops of one leaf sees no skew and no derate on an unshared
 clock path, and with the scan flop's clock to output of about 20 ps and a
 hold time below zero at SI it needs no hold buffer. Only the links between
-leaves, about one a leaf (727 over 730 leaves), see the skew of the tree.
+leaves, about one a leaf (899 over 882 leaves), see the skew of the tree.
 Ordered by location alone, four links in five crossed between leaves, and
 hold repair put a buffer on nearly every one.
 
@@ -921,8 +939,8 @@ raised clock takes 34.3 ps from every path.
 The limit is (period x share - 28.3 ps) / 1.05. R3 to R4 has the least room,
 239 ps in the raised revision.
 
-The routed base of the deciding run (``make path-classes``) has this much
-setup slack at SS in each class. The SRAM's figures rest on its typical view
+The routed base of release 1.1 (``make path-classes`` in the clean-checkout
+run of e99e2fd) has this much setup slack at SS in each class. The SRAM's figures rest on its typical view
 with a 10% derate, so they are estimates: a compiled memory whose slow view
 is slower than the abstract by less than its class's slack keeps the block
 closed.
@@ -934,20 +952,20 @@ closed.
      - At 943.3 ps
      - At 909.0 ps
    * - Register to register
-     - 168.7 ps
-     - 134.4 ps
+     - 123.8 ps
+     - 89.5 ps
    * - Into the SRAMs (R1 to R2, write data)
-     - 114.0 ps
-     - 79.7 ps
+     - 143.2 ps
+     - 108.9 ps
    * - Out of the SRAMs (R2 to R3)
-     - 335.7 ps
-     - 301.4 ps
+     - 301.3 ps
+     - 267.0 ps
    * - Input port to register
-     - 130.4 ps
-     - 111.6 ps
+     - 62.3 ps
+     - 43.5 ps
    * - Register to output port
-     - 192.4 ps
-     - 171.8 ps
+     - 160.4 ps
+     - 139.8 ps
 
 The port budgets below are the delays outside the block, counted from the mean
 clock arrival.

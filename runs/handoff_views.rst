@@ -27,9 +27,9 @@ FF       +4.6 ps                   -5.6 ps
 =======  ========================  ========================
 
 The hand-off constraints are written in the TT session of ``make handoff``,
-where the sign-off helper takes the register nearest the mean clock arrival
-(``u_dec_port.g_fifo[2].u_entry.q[3]``) as the reference of every port
-delay. In the open timer that register arrives 10.3 ps before the mean at
+where the sign-off command's ``at_mean_arrival`` takes the register nearest
+the mean clock arrival (``u_dec_port.g_fifo[2].u_entry.q[3]``) as the
+reference of every port delay. In the open timer that register arrives 10.3 ps before the mean at
 SS, 6.9 ps at TT and 5.7 ps at FF, so a zero minimum input delay counted
 from it leaves the decoder's inputs that much less hold time. Sign-off's
 sessions take a reference near the mean at each corner and read +2.1 ps of

@@ -96,6 +96,24 @@ The SRAM inputs gained 29 ps, because the SRAMs' clock now leads their
 registers by 81.6 ps at TT instead of 99.7 ps, while the paths that start
 or end at early registers of the decoder port lost.
 
+Release run
+-----------
+
+``signoff run signoff/ilb.toml --release`` on the same build, beside the
+raised revision's sign-off::
+
+  PASS  coverage     3 of 3 items passed, 290 s
+  PASS  mutants      2 of 2 items passed, 3582 s
+  PASS  drc          3 of 3 items passed, 3964 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ilb: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+It counts coverage and mutants by the design's own bench alone: lines and
+branches 100%, mutants 29 of 30 and 19 of 20, with survivors 7 and 90 as in
+1.0. The record check compares the 23 main figures with the renewed
+``runs/signoff.csv``.
+
 Raised revision
 ---------------
 
