@@ -4,11 +4,11 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of the interleave buffer is the commit that writes these notes. Its layout and every
+Release 1.1 of the interleave buffer is commit 9905952. Its layout and every
 sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record`` run in
 a clean checkout of commit e99e2fd, with an empty ``build/`` and an empty
 ``HOME``, and from the release run on the same build. The commits from
-e99e2fd to the release add documents, run records and a make target for the
+e99e2fd to 9905952 add documents, run records and a make target for the
 clock leaf report, and renew the pending list and the recorded figures. None
 of them changes the RTL, the constraints or the flow that builds the layout.
 
