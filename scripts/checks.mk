@@ -40,7 +40,7 @@ reset_x_steps = mkdir -p $(4) && rm -f $(4)/result.txt && \
     status=$$?; cat $(4)/result.txt; test $$status -eq 0; }
 
 .PHONY: scan-shift scan-shift-selftest reset-x reset-x-rtl reset-x-syn reset-x-final reset-x-selftest
-.PHONY: stall-figure stall-figure-selftest checks-selftest checks-ci
+.PHONY: stall-figure stall-figure-selftest frozen-layout frozen-layout-selftest checks-selftest checks-ci
 
 # Scan shift on the final netlist, or the placed one until that exists
 scan-shift: $(SCAN_NETLIST)
@@ -65,6 +65,17 @@ reset-x-final: $(CHECK_FINAL_V)
 # Stall figures of the workload run
 stall-figure:
 	@python3 scripts/stall_figure.py $(STALL_LOG)
+
+# Supply grid and macros of a revision against its base DEF
+FROZEN_BASE_DEF     ?= build/final/ilb.def
+FROZEN_REVISION_DEF ?= build/eco_fast/ilb.def
+FROZEN_SKIP_LAYERS  ?= M8,M9,V8
+FROZEN_MACROS       ?= 18
+FROZEN_COMPARE       = python3 scripts/compare_frozen_layout.py
+
+frozen-layout:
+	@$(FROZEN_COMPARE) --base $(FROZEN_BASE_DEF) --revision $(FROZEN_REVISION_DEF) \
+	  --skip-layers $(FROZEN_SKIP_LAYERS) --expect-macros $(FROZEN_MACROS)
 
 # Test cases, synthesized from tests/cases
 $(CHECK_CASES)/%.v: tests/cases/%.sv
@@ -124,7 +135,31 @@ stall-figure-selftest:
 	 { echo "STALL FIGURE SELFTEST FAIL: the unreadable log failed for another reason"; exit 1; }
 	@echo "STALL FIGURE SELFTEST PASS"
 
-checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest flow-vs-signoff-selftest
+# Compare a revision case with the base case and expect an exit status and a line
+# Arguments: case name, revision DEF, exit status, pattern of the line
+FROZEN_CASE_BASE = tests/cases/frozen_layout_base.def
+FROZEN_CASES     = $(SELFTEST)/frozen_layout
+frozen_case = echo "frozen layout selftest: $(1) must exit with $(3)"; \
+  $(FROZEN_COMPARE) --base $(FROZEN_CASE_BASE) --revision $(2) --skip-layers M8,M9,V8 --expect-macros 2 \
+    > $(FROZEN_CASES)/$(1).txt 2>&1; status=$$?; \
+  grep -Ev ' (equal|skipped)$$' $(FROZEN_CASES)/$(1).txt; \
+  test $$status -eq $(3) || { echo "FROZEN LAYOUT SELFTEST FAIL: the $(1) case exited with $$status"; exit 1; }; \
+  grep -Eq '$(4)' $(FROZEN_CASES)/$(1).txt || \
+    { echo "FROZEN LAYOUT SELFTEST FAIL: the $(1) case ended for another reason"; exit 1; }
+
+frozen-layout-selftest:
+	@mkdir -p $(FROZEN_CASES)
+	@for name in m5_moved via7_moved macro_moved m8_moved truncated; do \
+	  sed -f tests/cases/frozen_layout_$$name.sed $(FROZEN_CASE_BASE) > $(FROZEN_CASES)/$$name.def || exit 1; done
+	@$(call frozen_case,same,$(FROZEN_CASE_BASE),0,^compare_frozen_layout: PASS 28 shapes)
+	@$(call frozen_case,m5_moved,$(FROZEN_CASES)/m5_moved.def,1,^compare_frozen_layout: FAIL .* in VDD M5$$)
+	@$(call frozen_case,via7_moved,$(FROZEN_CASES)/via7_moved.def,1,^compare_frozen_layout: FAIL .* in VDD V7$$)
+	@$(call frozen_case,macro_moved,$(FROZEN_CASES)/macro_moved.def,1,^compare_frozen_layout: FAIL .* in macros$$)
+	@$(call frozen_case,m8_moved,$(FROZEN_CASES)/m8_moved.def,0,^compare_frozen_layout: PASS 28 shapes)
+	@$(call frozen_case,truncated,$(FROZEN_CASES)/truncated.def,2,^compare_frozen_layout: ERROR .* ends inside SPECIALNETS)
+	@echo "FROZEN LAYOUT SELFTEST PASS"
+
+checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest flow-vs-signoff-selftest frozen-layout-selftest
 
 # In CI the placed netlist stands in for the final one
 checks-ci: checks-selftest reset-x scan-shift
