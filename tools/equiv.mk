@@ -48,6 +48,48 @@ equiv: $$(EQCHECK_NETLIST) $$(EQCHECK_SYNTH)
 	echo "eqcheck: proving in $$work" && \
 	cd $$work && $(EQCHECK) --config job.yaml
 
+# Equivalence of an ECO round's netlist with the frozen base netlist. Both
+# lose scan_out and have their clock gate copies merged as above; the RTL's
+# reference is made only for its SRAM boxes.
+EQUIV_BASE ?= build/final/ilb.v
+
+.PHONY: equiv-base
+equiv-base: $$(EQCHECK_NETLIST) $$(EQUIV_BASE)
+	@mkdir -p $(EQCHECK_DIR)
+	@work=$$(cd $(EQCHECK_DIR) && pwd -P) && \
+	rm -rf $$work/ref $$work/base $$work/net $$work/job.yaml $$work/eqcheck.json $$work/eqcheck.log && \
+	mkdir -p $$work/ref $$work/base $$work/net && \
+	$(GATESYN) ref --top ilb -G WQ_DEPTH=$(EQCHECK_DEPTH) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	  --remove-port scan_out --findings $$work/ref/findings.txt -o $$work/ref/ilb_ref.v $(EQCHECK_RTL) && \
+	echo "eqcheck: copy of the base $(EQUIV_BASE) without scan_out, with clock gate copies merged" && \
+	python3 tools/remove_ports.py $(EQUIV_BASE) $$work/base/ilb_ports.v --top ilb --port scan_out && \
+	python3 tools/merge_gate_copies.py $$work/base/ilb_ports.v $$work/base/ilb_base.v && \
+	rm $$work/base/ilb_ports.v && \
+	echo "eqcheck: copy of $(EQCHECK_NETLIST) without scan_out, with clock gate copies merged" && \
+	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $$work/net/ilb_ports.v --top ilb --port scan_out && \
+	python3 tools/merge_gate_copies.py $$work/net/ilb_ports.v $$work/net/ilb_placed.v && \
+	rm $$work/net/ilb_ports.v && \
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIST)|" tools/equiv_base_job.yaml > $$work/job.yaml && \
+	echo "eqcheck: proving against the base in $$work" && \
+	cd $$work && $(EQCHECK) --config job.yaml
+
+# Case of the base comparison: a netlist with one inverter made a buffer
+# must not pass
+EQUIV_BASE_CASE_DIR = build/checks/equiv_base_case
+
+.PHONY: equiv-base-case
+equiv-base-case: $$(EQCHECK_NETLIST) $$(EQUIV_BASE)
+	@mkdir -p $(EQUIV_BASE_CASE_DIR)
+	@sed '0,/ INVx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_L /' $(EQCHECK_NETLIST) > $(EQUIV_BASE_CASE_DIR)/one_buffer.v
+	@! cmp -s $(EQCHECK_NETLIST) $(EQUIV_BASE_CASE_DIR)/one_buffer.v || { echo "equiv-base-case: no inverter changed"; exit 1; }
+	@echo "equiv-base-case: one inverter made a buffer, expecting 'NOT-EQUIVALENT'"
+	@if $(MAKE) --no-print-directory equiv-base EQUIV_NETLIST=$(EQUIV_BASE_CASE_DIR)/one_buffer.v \
+	  EQUIV_DIR=$(EQUIV_BASE_CASE_DIR)/proof > $(EQUIV_BASE_CASE_DIR)/proof.log 2>&1; then \
+	  echo "equiv-base-case: the comparison passed a bad netlist"; exit 1; fi
+	@grep -q "NOT-EQUIVALENT" $(EQUIV_BASE_CASE_DIR)/proof.log || \
+	  { echo "equiv-base-case: failed without 'NOT-EQUIVALENT'"; tail -n 5 $(EQUIV_BASE_CASE_DIR)/proof.log; exit 1; }
+	@echo "equiv-base-case: failed as expected"
+
 # Cases of the merge: a copy that takes its gate's enable through two
 # inverters is merged, and one that takes another enable is refused
 GATE_COPY_CASE = tests/cases/gate_copies.v

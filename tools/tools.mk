@@ -10,6 +10,9 @@ SYN_SUMMARY    := FLOW-04[0-6]
 # Place and route, run by the flow as its OpenROAD
 PNR_CMD        ?= /usr/local/bin/laypnr
 NUM_CORES      ?= 8
+# The layout's stages and ECO rounds run on a thread count of their own, so
+# that a layout repeats exactly whatever NUM_CORES a check is given
+FLOW_THREADS   := 8
 # The router's settings for timing that stands in for sign-off's, and for
 # estimates made from the extraction rules
 PNR_TIMING_TCL     := $(abspath tools/pnr_timing.tcl)
@@ -19,8 +22,12 @@ ESTIMATE_RULES_TCL := $(abspath tools/estimate_rules.tcl)
 OPENROAD       ?= openroad
 
 # The flow times with the router and extracts as sign-off does
-FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_CMD) NUM_CORES=$(NUM_CORES) PNR_TIMING_TCL=$(PNR_TIMING_TCL) \
+FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_CMD) NUM_CORES=$(FLOW_THREADS) PNR_TIMING_TCL=$(PNR_TIMING_TCL) \
                   ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) EXTRACT_EXE=$(OPENROAD)
+# What a stage's stamp records of the tools: their names, the thread count
+# and the content of their settings, with no path of the checkout
+FLOW_TOOL_STAMP = router=$(notdir $(PNR_CMD)) threads=$(FLOW_THREADS) extraction=$(notdir $(OPENROAD))
+FLOW_TOOL_FILES = tools/pnr_timing.tcl tools/estimate_rules.tcl
 
 # Simulation, in four states: sources, then options and plusargs
 SIM_TOOL       ?= poppy
