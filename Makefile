@@ -99,8 +99,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/t
 .PHONY: floorplan
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-$(FLOW_BUILD)/floorplan.sha256: $(SYN_DIR)/ilb.v $(FLOW_SDC) $(FLOORPLAN_INPUTS) FORCE
-	$(call update_stamp,floorplan $(FLOW_TOOL_VARS))
+$(FLOW_BUILD)/floorplan.sha256: $(SYN_DIR)/ilb.v $(FLOW_SDC) $(FLOORPLAN_INPUTS) $(FLOW_TOOL_FILES) FORCE
+	$(call update_stamp,floorplan $(FLOW_TOOL_STAMP))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha256
 	mkdir -p $(ORFS_RESULTS)
@@ -114,8 +114,8 @@ PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 .PHONY: place
 place: $(FLOW_BUILD)/floorplan_check.ok
 
-$(FLOW_BUILD)/place.sha256: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
-	$(call update_stamp,place)
+$(FLOW_BUILD)/place.sha256: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) $(FLOW_TOOL_FILES) FORCE
+	$(call update_stamp,place $(FLOW_TOOL_STAMP))
 
 $(ORFS_RESULTS)/3_place.odb: $(FLOW_BUILD)/place.sha256
 	$(FLOW_MAKE) do-place
@@ -129,7 +129,7 @@ $(PLACED_DEF) $(PLACED_V) &: $(FLOW_BUILD)/check.sha256
 	rm -f $(PLACED_DEF) $(PLACED_V)
 	$(CHECK_ENV) PLACED_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
 	CHECK_REPORTS=$(CHECK_DIR) PLACED_DEF=$(PLACED_DEF) PLACED_V=$(PLACED_V) \
-	$(PNR_CMD) -threads $(NUM_CORES) -exit flow/check_place.tcl 2>&1 | tee $(CHECK_DIR).log
+	$(PNR_CMD) -threads $(FLOW_THREADS) -exit flow/check_place.tcl 2>&1 | tee $(CHECK_DIR).log
 
 $(FLOW_BUILD)/floorplan_check.sha256: $(PLACED_DEF) scripts/check_floorplan.py flow/config.mk FORCE
 	$(call update_stamp,floorplan check)
@@ -184,8 +184,8 @@ CLOCK_CORNERS  = SS TT FF
 .PHONY: final clock-report slvt-share routed-picture
 final: $(FINAL_DIR)/ilb.gds
 
-$(FLOW_BUILD)/route.sha256: $(ORFS_RESULTS)/3_place.odb $(FLOW_SDC) $(BACKEND_INPUTS) FORCE
-	$(call update_stamp,route)
+$(FLOW_BUILD)/route.sha256: $(ORFS_RESULTS)/3_place.odb $(FLOW_SDC) $(BACKEND_INPUTS) $(FLOW_TOOL_FILES) FORCE
+	$(call update_stamp,route $(FLOW_TOOL_STAMP))
 
 $(ORFS_RESULTS)/6_final.gds: $(FLOW_BUILD)/route.sha256
 	$(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/route_config.mk) do-cts do-route do-finish do-gds

@@ -33,7 +33,7 @@ $(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
 	ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT_DIR=$(ECO_DIR)/reports \
 	ECO_RECORD=$(ECO_DIR)/round1.csv FILL_CELLS="$(ECO_FILL_CELLS)" \
 	PNR_TIMING_TCL=$(PNR_TIMING_TCL) $(ECO_EXTRACT_ENV) \
-	  $(PNR_CMD) -threads $(NUM_CORES) -exit eco/round.tcl > $(ECO_DIR)/round1.log 2>&1 || \
+	  $(PNR_CMD) -threads $(FLOW_THREADS) -exit eco/round.tcl > $(ECO_DIR)/round1.log 2>&1 || \
 	  { tail -n 30 $(ECO_DIR)/round1.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/round1.log
 	@echo "eco: final report and GDS of the raised database"
