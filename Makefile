@@ -223,18 +223,23 @@ clock-leaves: $(FINAL_DIR)/ilb.gds
 	  $(OPENROAD) -exit scripts/clock_leaves.tcl > $(FINAL_DIR)/clock_leaves_$$corner.log 2>&1 || exit 1; \
 	  head -n 24 $(FINAL_DIR)/clock_leaves_$$corner.txt; done
 
-# Worst setup slack at SS by path class, of both revisions: registers,
+# Worst setup slack at SS by path class, of the three revisions: registers,
 # SRAM inputs, SRAM outputs and ports
 PATHS_ENV = PATHS_CORNER=SS PATHS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: path-classes
-path-classes: $(FINAL_DIR)/ilb.gds eco
+path-classes: $(FINAL_DIR)/ilb.gds eco eco-grade
+	status=0; \
 	$(PATHS_ENV) PATHS_DESIGN=$(FINAL_DIR)/ilb.def PATHS_SPEF=$(FINAL_DIR)/ilb.spef \
 	  PATHS_REPORT=$(FINAL_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(FINAL_DIR)/paths_SS.log 2>&1 & \
+	base=$$!; \
 	$(PATHS_ENV) PATHS_DESIGN=$(ECO_DIR)/ilb.def PATHS_SPEF=$(ECO_DIR)/ilb.spef PATHS_PERIOD=$(ECO_PERIOD) \
-	  PATHS_REPORT=$(ECO_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(ECO_DIR)/paths_SS.log 2>&1; \
-	status=$$?; wait $$! || status=1; \
-	for log in $(FINAL_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
+	  PATHS_REPORT=$(ECO_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(ECO_DIR)/paths_SS.log 2>&1 & \
+	raised=$$!; \
+	$(PATHS_ENV) PATHS_DESIGN=$(GRADE_DIR)/ilb.def PATHS_SPEF=$(GRADE_DIR)/ilb.spef PATHS_PERIOD=$(GRADE_PERIOD) \
+	  PATHS_REPORT=$(GRADE_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(GRADE_DIR)/paths_SS.log 2>&1 || status=1; \
+	wait $$base || status=1; wait $$raised || status=1; \
+	for log in $(FINAL_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log $(GRADE_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
 	exit $$status
 
 # Hold buffers of the routed netlist, and those on scan links
@@ -328,3 +333,4 @@ ci:
 
 # Raised revision by timing ECO
 include eco/eco.mk
+include eco/grade.mk

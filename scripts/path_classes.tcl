@@ -69,13 +69,21 @@ foreach pin [get_pins -of_objects $flops -filter "direction == input"] {
   }
 }
 
+# Take the clock gates' enables, whose checks are clock gating checks
+set enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+if { [llength $enable_pins] == 0 } {
+  puts "path_classes: found no clock gate enable"
+  exit 1
+}
+
 # Find the worst setup path of each class over all path groups
 set classes [list \
   register_to_register [list -from $flops -to $data_pins] \
   register_to_sram     [list -from $flops -to $macros] \
   sram_to_register     [list -from $macros -to $data_pins] \
   input_to_register    [list -from [all_inputs] -to $data_pins] \
-  register_to_output   [list -from $flops -to [all_outputs]]]
+  register_to_output   [list -from $flops -to [all_outputs]] \
+  to_clock_gate        [list -to $enable_pins]]
 set out [open $report_file w]
 puts $out "class,slack_ps,startpoint,endpoint"
 foreach {class range} $classes {

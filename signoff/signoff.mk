@@ -20,19 +20,27 @@ early: $$(EARLY_INPUT)
 	@echo "early: constraints and taps on $(EARLY_INPUT)"
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# The whole sign-off: the command on the routed base, the project's own
-# checks of the targets that it does not measure, then the raised revision's
-# ECO and its sign-off, and last the equivalence of both routed netlists,
-# which can take the longest. Every step runs, and the target
-# fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off: first every layout (the base with its placement
+# checks, the raised revision and the fast grade), so that a stage which is
+# redone shows at the start; then the command on the routed base, the
+# project's own checks of the targets that it does not measure, the sign-off
+# of both ECO revisions, and last the equivalence of the three routed
+# netlists, which can take the longest. Every step runs, and the target fails
+# if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS ?= place clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers signoff-raised path-classes \
-                 final-equiv eco-equiv
+SIGNOFF_STEPS ?= clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers signoff-raised signoff-grade slack-totals grade-cells \
+                 path-classes frozen-layout final-equiv eco-equiv eco-grade-equiv
 
-signoff: build/syn/ilb.v build/final/ilb.def build/final/ilb.gds
-	@echo "signoff: every check on the routed base and the raised revision"
+.PHONY: signoff-layouts
+signoff-layouts: build/syn/ilb.v $(FLOW_BUILD)/floorplan_check.ok build/final/ilb.def build/final/ilb.gds \
+                 build/eco/ilb.gds build/eco_fast/ilb.gds
+	@echo "signoff-layouts: every layout is up to date"
+
+signoff:
+	@echo "signoff: every layout, then every check on the routed base and both ECO revisions"
 	@status=0; failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb || { status=1; failed="signoff"; }; \
+	$(MAKE) --no-print-directory signoff-layouts || { status=1; failed="layouts"; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb || { status=1; failed="$$failed signoff"; }; \
 	for check in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
