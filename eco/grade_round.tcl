@@ -176,6 +176,11 @@ report_checks -path_delay max -group_path_count 12 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Count the touched cells against a start: added, resized, moved, removed
+# Fill, decap and tap cells and the SRAMs are left out, as sign-off leaves
+# them out of its count of placed cells.
+proc physical { master } {
+  return [regexp {^(FILLER|DECAP|TAPCELL|fakeram)} $master]
+}
 proc count_touched { start block } {
   set added 0
   set resized 0
@@ -185,7 +190,7 @@ proc count_touched { start block } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set names $name 1
-    if { [string match FILLER* [[$inst getMaster] getName]] } {
+    if { [physical [[$inst getMaster] getName]] } {
       continue
     }
     if { ![dict exists $start $name] } {
@@ -201,7 +206,7 @@ proc count_touched { start block } {
   }
   set cells 0
   dict for {name entry} $start {
-    if { [string match FILLER* [lindex $entry 0]] } {
+    if { [physical [lindex $entry 0]] } {
       continue
     }
     incr cells
@@ -244,7 +249,7 @@ set changes [open $report_dir/round${round}_changes.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [string match FILLER* $master] } {
+  if { [physical $master] } {
     continue
   }
   if { ![dict exists $base_cells $name] } {
