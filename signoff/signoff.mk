@@ -32,7 +32,7 @@ SIGNOFF_STEPS ?= clock-report slvt-share scan-shift reset-x bench stall-figure h
                  path-classes frozen-layout final-equiv eco-equiv eco-grade-equiv
 
 .PHONY: signoff-layouts
-signoff-layouts: build/syn/ilb.v $(FLOW_BUILD)/floorplan_check.ok build/final/ilb.def build/final/ilb.gds \
+signoff-layouts: build/syn/ilb.v $$(FLOW_BUILD)/floorplan_check.ok build/final/ilb.def build/final/ilb.gds \
                  build/eco/ilb.gds build/eco_fast/ilb.gds
 	@echo "signoff-layouts: every layout is up to date"
 
