@@ -258,30 +258,64 @@ doc/images/ilb_routed.png: $(FINAL_DIR)/ilb.gds flow/routed_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(FINAL_DIR)/ilb.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
-# Each Liberty view is written in a session of its own.
-HANDOFF_DIR     = build/handoff
-HANDOFF_CORNERS = SS TT FF
-HANDOFF_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-                  HANDOFF_DB=$(FINAL_DIR)/ilb.odb HANDOFF_SPEF=$(FINAL_DIR)/ilb.spef \
-                  PNR_TIMING_TCL=$(PNR_TIMING_TCL)
+# Hand-off views: GDS, LEF, Liberty and constraints at each corner, netlist,
+# SPEF and DEF, of one revision: base, raised or fast
+HANDOFF_REVISION ?= base
+HANDOFF_CORNERS   = SS TT FF
+HANDOFF_MODES     = func shift
+HANDOFF_JOBS     ?= 3
 
-.PHONY: handoff
-handoff: $(FINAL_DIR)/ilb.gds
+# Each revision's period is the one that its sign-off gives func.sdc.
+handoff_source_base   = $(FINAL_DIR)
+handoff_source_raised = build/eco
+handoff_source_fast   = build/eco_fast
+handoff_period_raised = 909.0
+handoff_period_fast   = 800.0
+HANDOFF_SOURCE  = $(handoff_source_$(HANDOFF_REVISION))
+HANDOFF_PERIOD  = $(handoff_period_$(HANDOFF_REVISION))
+HANDOFF_SUFFIX  = $(if $(filter base,$(HANDOFF_REVISION)),,_$(HANDOFF_REVISION))
+HANDOFF_DIR     = build/handoff$(HANDOFF_SUFFIX)
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(mode)-$(corner)))
+
+ifeq ($(HANDOFF_SOURCE),)
+$(error HANDOFF_REVISION is base, raised or fast, not $(HANDOFF_REVISION))
+endif
+
+# The base takes the constraints' own period, so a CORE_PERIOD from the shell
+# is taken out of its sessions.
+HANDOFF_ENV = $(if $(HANDOFF_PERIOD),CORE_PERIOD=$(HANDOFF_PERIOD),env -u CORE_PERIOD) \
+              PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SOURCE)/ilb.spef
+
+.PHONY: handoff handoff-constraints
+handoff: $(HANDOFF_SOURCE)/ilb.gds
+	@echo "handoff: $(HANDOFF_REVISION) revision from $(HANDOFF_SOURCE) into $(HANDOFF_DIR)"
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-constraints
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: timing view at $$corner"; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_STEP=views HANDOFF_SDC=constraints/func.sdc \
+	    HANDOFF_DB=$(HANDOFF_SOURCE)/ilb.odb PNR_TIMING_TCL=$(PNR_TIMING_TCL) \
 	    $(PNR_CMD) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || \
-	    { tail -n 20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; done
-	$(HANDOFF_ENV) HANDOFF_CORNER=TT HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift.sdc \
-	  $(PNR_CMD) -threads $(NUM_CORES) -exit flow/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 || \
-	  { tail -n 20 $(HANDOFF_DIR)/shift.log; exit 1; }
+	    { tail -n 20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  grep '^handoff: ' $(HANDOFF_DIR)/$$corner.log; done
 	python3 scripts/clip_lef.py $(HANDOFF_DIR)/ilb_box.lef --config flow/config.mk --output $(HANDOFF_DIR)/ilb.lef
-	for view in gds v spef def; do cp $(FINAL_DIR)/ilb.$$view $(HANDOFF_DIR)/ilb.$$view; done
-	rm -f $(HANDOFF_DIR)/*_read.sdc $(HANDOFF_DIR)/ilb_box.lef
+	for view in gds v spef def; do cp $(HANDOFF_SOURCE)/ilb.$$view $(HANDOFF_DIR)/ilb.$$view; done
+	rm -rf $(HANDOFF_DIR)/*_read.sdc $(HANDOFF_DIR)/ilb_box.lef $(HANDOFF_DIR)/liberty_*
 	ls -l $(HANDOFF_DIR)
+
+# Constraints of each mode and corner, each in an open timer session of its
+# own as sign-off times them, one thread each
+handoff-constraints: $(HANDOFF_SESSIONS)
+
+handoff-sdc-%:
+	@echo "handoff: $(subst -, constraints at ,$*), in the open timer"
+	@$(HANDOFF_ENV) HANDOFF_MODE=$(firstword $(subst -, ,$*)) HANDOFF_CORNER=$(lastword $(subst -, ,$*)) \
+	  HANDOFF_STEP=constraints HANDOFF_SDC=constraints/$(firstword $(subst -, ,$*)).sdc \
+	  HANDOFF_DEF=$(HANDOFF_SOURCE)/ilb.def \
+	  $(OPENROAD) -threads 1 -exit flow/handoff.tcl > $(HANDOFF_DIR)/$(subst -,_,$*).log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_DIR)/$(subst -,_,$*).log; exit 1; }
+	@grep '^handoff: ' $(HANDOFF_DIR)/$(subst -,_,$*).log
 
 # Comparison of the hand-off views with the block
 -include scripts/views.mk

@@ -34,8 +34,11 @@ source [file dirname [info script]]/port_table.tcl
 
 # Write the clock arrival at each reference pin of the port delays
 # The view's top has no such pin, so its constraints take these times instead.
-# An arrival asked for before the design is timed crashes the timer.
+# Each line also gives the mean arrival at the registers of the pin's clock, by
+# the sign-off command's procedure. An arrival asked for before the design is
+# timed crashes the timer.
 report_checks -path_delay max -format end
+source $::env(VIEWS_ARRIVAL_TCL)
 set sdc_file [open $::env(VIEWS_SDC)]
 set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc_file]]]
 close $sdc_file
@@ -43,10 +46,18 @@ set latency_file [open $::env(VIEWS_LATENCY) w]
 foreach clause $references {
   regexp {\{([^\}]+)\}} $clause -> name
   set pin [get_pins $name]
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 } {
+    puts "views: the reference $name is reached by [llength $clocks] clocks, not one"
+    exit 1
+  }
+  set clock [get_name [lindex $clocks 0]]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  puts $latency_file "reference\t$name\t$early\t$late"
-  puts "views: reference $name early [format %.2f $early] late [format %.2f $late]"
+  set mean [mean_clock_arrival $clock]
+  puts $latency_file "reference\t$name\t$early\t$late\t$clock\t$mean"
+  puts "views: reference $name of $clock early [format %.2f $early] late [format %.2f $late],\
+    mean arrival [format %.2f $mean]"
 }
 close $latency_file
 

@@ -121,17 +121,20 @@ def write_wrapper(args):
 # Constraints of the view's top
 
 def read_latencies(path):
+    """Return {pin: (early, late, clock, mean)} of a flat block's reference pins."""
     if not Path(path).exists():
         fail(f"no reference pin latencies {path}")
     latencies = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
-            if fields[0] != "reference" or len(fields) != 4:
+            if fields[0] != "reference" or len(fields) != 6:
                 raise ValueError(line)
-            latencies[fields[1]] = (float(fields[2]), float(fields[3]))
+            latencies[fields[1]] = (float(fields[2]), float(fields[3]), fields[4], float(fields[5]))
         except ValueError:
             fail(f"{path} line {number} is not a reference latency: {line!r}")
+    if not latencies:
+        fail(f"{path} names no reference pin")
     return latencies
 
 
@@ -244,17 +247,31 @@ def group_of(name, direction):
     return f"other {direction}s"
 
 
+def port_order(entry):
+    """Sort ports by group, then by name with bus bits in number order."""
+    name, direction = entry[0], entry[1]
+    labels = [label for label, _, _ in PORT_GROUPS]
+    group = group_of(name, direction)
+    rank = labels.index(group) if group in labels else len(labels)
+    return rank, [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def worst(values):
     timed = [value for value in values if value is not None]
     return min(timed) if timed else None
+
+
+def worst_port(rows, check, side):
+    timed = [(row[check][side], name) for name, row in rows if row[check][side] is not None]
+    return min(timed) if timed else (None, None)
 
 
 def show(value, sign=""):
     return "-" if value is None else f"{value:{sign}.1f}"
 
 
-def compare_corner(corner, flat, view, lib, exemptions, limit, details):
-    """Print one corner's port groups and return its failures and worst differences."""
+def compare_corner(corner, flat, view, lib, exemptions, limit):
+    """Judge one corner's ports; return its failures, worst differences, port rows and summary lines."""
     constant, unlatched = exemptions
     failures = []
     for name in sorted(set(flat) - set(view)):
@@ -265,6 +282,7 @@ def compare_corner(corner, flat, view, lib, exemptions, limit, details):
     groups = {}
     bounds = []
     unchecked = []
+    ports = []
     worst_difference = {check: (0.0, None) for check in CHECKS}
     for name in sorted(set(flat) & set(view)):
         direction = flat[name][0]
@@ -274,7 +292,7 @@ def compare_corner(corner, flat, view, lib, exemptions, limit, details):
         if name in constant:
             continue
         row = {check: (flat[name][index], view[name][index]) for index, check in enumerate(CHECKS, 1)}
-        details.append((corner, name, direction, row))
+        ports.append((name, direction, row))
         if all(before is None and after is None for before, after in row.values()):
             unchecked.append(name)
             continue
@@ -303,8 +321,8 @@ def compare_corner(corner, flat, view, lib, exemptions, limit, details):
                 failures.append(f"{corner} {name}: {check} slack {after:.1f} ps in the view, "
                                 f"{before:.1f} in the block ({difference:+.1f})")
 
-    print(f"\nviews: corner {corner}, worst port slack in ps, block and view")
-    print(f"  {'group':24} {'ports':>5} {'setup':>9} {'view':>9} {'apart':>6} {'hold':>9} {'view':>9} {'apart':>6}")
+    lines = [f"\nviews: corner {corner}, worst port slack in ps, block and view",
+             f"  {'group':24} {'ports':>5} {'setup':>9} {'view':>9} {'apart':>6} {'hold':>9} {'view':>9} {'apart':>6}"]
     for label in sorted(groups):
         rows = groups[label]
         line = f"  {label:24} {len(rows):>5}"
@@ -313,22 +331,65 @@ def compare_corner(corner, flat, view, lib, exemptions, limit, details):
             spread = max(apart, key=abs) if apart else None
             line += (f" {show(worst([row[check][0] for row in rows])):>9}"
                      f" {show(worst([row[check][1] for row in rows])):>9} {show(spread, '+'):>6}")
-        print(line)
+        lines.append(line)
+    timed = [(name, row) for name, _, row in ports]
+    for check in CHECKS:
+        block, block_port = worst_port(timed, check, 0)
+        in_view, view_port = worst_port(timed, check, 1)
+        lines.append(f"  worst {check} slack {show(block)} ps at {block_port} in the block, "
+                     f"{show(in_view)} ps at {view_port} in the view")
+    for side, label in ((0, "block"), (1, "view")):
+        negative = sorted((name for name, row in timed if row["hold"][side] is not None and row["hold"][side] < 0),
+                          key=lambda name: port_order((name, flat[name][0])))
+        listed = ", ".join(negative[:6]) + (f" and {len(negative) - 6} more" if len(negative) > 6 else "")
+        count = f"{len(negative)} port" + ("" if len(negative) == 1 else "s")
+        lines.append(f"  negative hold in the {label}: {count}" + (f", {listed}" if negative else ""))
     for check in CHECKS:
         difference, name = worst_difference[check]
         if name is None:
             failures.append(f"{corner}: no port has a {check} check in both")
         else:
-            print(f"  worst {check} difference {difference:+.1f} ps at {name}")
+            lines.append(f"  worst {check} difference {difference:+.1f} ps at {name}")
     for name, check, before, after, difference, reach in bounds:
-        print(f"  bound without clock latency at {name}: {check} {before:.1f} in the block, {after:.1f} in the view "
-              f"({difference:+.1f}, clock insertion up to {reach:.1f})")
+        lines.append(f"  bound without clock latency at {name}: {check} {before:.1f} in the block, {after:.1f} in the "
+                     f"view ({difference:+.1f}, clock insertion up to {reach:.1f})")
     if unchecked:
-        print(f"  no check in either: {len(unchecked)} ports, such as {', '.join(unchecked[:4])}")
+        lines.append(f"  no check in either: {len(unchecked)} ports, such as {', '.join(unchecked[:4])}")
     held = sorted(constant & set(flat))
     if held:
-        print(f"  held by case analysis, not compared: {', '.join(held)}")
-    return failures, worst_difference
+        lines.append(f"  held by case analysis, not compared: {', '.join(held)}")
+    return failures, worst_difference, ports, lines
+
+
+def print_ports(corner, ports, unlatched):
+    """Print every compared port of one corner, block beside view."""
+    print(f"\nviews: corner {corner}, slack of every port in ps, block and view")
+    print(f"  {'port':24} {'dir':6} {'setup':>9} {'view':>9} {'apart':>6} {'hold':>9} {'view':>9} {'apart':>6}")
+    for name, direction, row in sorted(ports, key=port_order):
+        line = f"  {name:24} {direction:6}"
+        for check in CHECKS:
+            before, after = row[check]
+            apart = None if None in row[check] else after - before
+            line += f" {show(before):>9} {show(after):>9} {show(apart, '+'):>6}"
+        if name in unlatched:
+            line += "  bound without clock latency"
+        elif all(pair == (None, None) for pair in row.values()):
+            line += "  no check"
+        print(line)
+
+
+def judge_references(corner, path, limit):
+    """Judge the reference pins of one corner's port delays against its mean clock arrival."""
+    failures = []
+    lines = []
+    for pin, (early, late, clock, mean) in sorted(read_latencies(path).items(), key=lambda item: item[1][2]):
+        offset = (early + late) / 2 - mean
+        lines.append(f"  {clock} counts from {pin}, {(early + late) / 2:.2f} ps, "
+                     f"{offset:+.2f} ps from the mean arrival {mean:.2f} ps")
+        if abs(offset) > limit:
+            failures.append(f"{corner} {clock}: the reference {pin} arrives {offset:+.2f} ps from the mean clock "
+                            f"arrival of {mean:.2f} ps, beyond {limit:g} ps")
+    return failures, lines
 
 
 def write_details(path, details):
@@ -340,19 +401,31 @@ def write_details(path, details):
 
 
 def compare(args):
-    if len(args.libs) != len(args.corners):
-        fail("give one Liberty view for each corner")
-    exemptions = read_exemptions(args.sdc)
+    if len(args.libs) != len(args.corners) or len(args.sdcs) != len(args.corners):
+        fail("give one Liberty view and one set of constraints for each corner")
+    flat_folder = Path(args.flat or args.work)
     failures = []
+    reference_failures = []
     details = []
     summary = []
-    for corner, lib in zip(args.corners, args.libs):
-        flat = read_table(Path(args.flat or args.work) / f"flat_{corner}.txt")
+    sections = []
+    for corner, lib, sdc in zip(args.corners, args.libs, args.sdcs):
+        exemptions = read_exemptions(sdc)
+        flat = read_table(flat_folder / f"flat_{corner}.txt")
         view = read_table(Path(args.work) / f"view_{corner}.txt")
-        found, worst_difference = compare_corner(corner, flat, view, read_view(lib), exemptions, args.limit, details)
+        found, worst_difference, ports, lines = compare_corner(corner, flat, view, read_view(lib), exemptions,
+                                                               args.limit)
+        missed, reference_lines = judge_references(corner, flat_folder / f"latency_{corner}.txt",
+                                                   args.reference_limit)
+        print_ports(corner, ports, exemptions[1])
         failures += found
+        reference_failures += missed
+        details += [(corner, name, direction, row) for name, direction, row in ports]
         summary.append((corner, worst_difference))
+        sections.append(lines[:1] + [f"  constraints {sdc}"] + reference_lines + lines[1:])
     write_details(Path(args.work) / "ports.tsv", details)
+    for lines in sections:
+        print("\n".join(lines))
 
     print(f"\nviews: worst difference of view from block, limit {args.limit:g} ps")
     for corner, worst_difference in summary:
@@ -361,15 +434,22 @@ def compare(args):
             difference, name = worst_difference[check]
             parts.append(f"{check} {difference:+.1f} ps at {name}" if name else f"{check} none")
         print(f"  {corner}: " + ", ".join(parts))
+    every = reference_failures + failures
+    for failure in every[:args.show]:
+        print(f"  {failure}")
+    if len(every) > args.show:
+        print(f"  ... and {len(every) - args.show} more, in {Path(args.work) / 'ports.tsv'}")
+    if reference_failures:
+        print(f"views: FAIL: {len(reference_failures)} reference pins lie more than {args.reference_limit:g} ps "
+              f"from their corner's mean clock arrival")
+    else:
+        print(f"views: PASS: each corner's port delays count from within {args.reference_limit:g} ps "
+              f"of its mean clock arrival")
     if failures:
-        for failure in failures[:args.show]:
-            print(f"  {failure}")
-        if len(failures) > args.show:
-            print(f"  ... and {len(failures) - args.show} more, in {Path(args.work) / 'ports.tsv'}")
         print(f"views: FAIL: {len(failures)} port checks disagree between the view and the block")
-        return 1
-    print("views: PASS: the views time every port as the block does")
-    return 0
+    else:
+        print("views: PASS: the views time every port as the block does")
+    return 1 if every else 0
 
 
 def main():
@@ -392,10 +472,12 @@ def main():
     check = steps.add_parser("compare", help="set the views' port slacks beside the block's")
     check.add_argument("--work", required=True, help="folder with view_CORNER.txt")
     check.add_argument("--flat", help="folder with flat_CORNER.txt; default --work")
-    check.add_argument("--sdc", required=True, help="the hand-off constraints")
+    check.add_argument("--sdcs", nargs="+", required=True, help="the hand-off constraints of each corner")
     check.add_argument("--corners", nargs="+", required=True)
     check.add_argument("--libs", nargs="+", required=True, help="the Liberty view of each corner")
     check.add_argument("--limit", type=float, default=5.0, help="largest difference in ps")
+    check.add_argument("--reference-limit", type=float, default=0.25,
+                       help="largest distance in ps of a reference pin from its corner's mean clock arrival")
     check.add_argument("--show", type=int, default=20, help="failures to print")
 
     args = parser.parse_args()
