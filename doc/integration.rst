@@ -8,10 +8,11 @@ clocks, resets, APB slave and interrupt, and shares nothing with the others.
 The ports and registers are specified in :doc:`interface`, and the sizes,
 budgets and derivations quoted here are in :doc:`spec`.
 
-Two revisions of the block are built from one floorplan. The base revision
-runs the core clock at 1.06 GHz and the raised revision at 1.10 GHz. Outline,
-pins, power grid and clock tree are the same in both, so you can swap one
-instance's views for the other's without changing the chip's floorplan.
+Three revisions of the block are built from one floorplan. The base
+revision runs the core clock at 1.06 GHz, the raised revision at 1.10 GHz and
+the fast grade at 1.25 GHz. Outline, pins, power grid and clock tree are the
+same in all three, so you can swap one instance's views for another's
+without changing the chip's floorplan.
 
 Clocks
 ------
@@ -220,10 +221,36 @@ because the SRAM's Liberty has a typical view only.
 Views
 -----
 
-``make handoff`` writes these views of the routed base database into
-``build/handoff``. The raised revision's database is the same layout (see
-:doc:`spec`, Raised revision), so the views serve both revisions, and only
-the SDC's core period differs.
+``make handoff`` writes the views of one revision's routed database, and
+``make views-compare`` times them against that database. Both take the
+revision from ``HANDOFF_REVISION``, which is ``base`` unless you give
+another (``make handoff HANDOFF_REVISION=raised``). Each revision's views
+are written from its own database at the core period that its sign-off
+gives the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Database
+     - Core clock
+     - Views
+     - Comparison
+   * - ``base``
+     - ``build/final``
+     - 943.3 ps
+     - ``build/handoff``
+     - ``build/views``
+   * - ``raised``
+     - ``build/eco``
+     - 909.0 ps
+     - ``build/handoff_raised``
+     - ``build/views_raised``
+   * - ``fast``
+     - ``build/eco_fast``
+     - 800.0 ps
+     - ``build/handoff_fast``
+     - ``build/views_fast``
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +274,10 @@ the SDC's core period differs.
      - ``ilb.spef``
      - parasitics of the routed block
    * - SDC
-     - ``ilb_func.sdc``, ``ilb_shift.sdc``
-     - the constraints of modes ``func`` and ``shift``, with the port
-       delays worked out
+     - ``ilb_func_SS.sdc``, ``ilb_func_TT.sdc``, ``ilb_func_FF.sdc``,
+       ``ilb_shift_SS.sdc``, ``ilb_shift_TT.sdc``, ``ilb_shift_FF.sdc``
+     - the constraints of modes ``func`` and ``shift`` at each corner, with
+       the port delays worked out
    * - GDS and DEF
      - ``ilb.gds``, ``ilb.def``
      - the layout
@@ -263,6 +291,20 @@ The LEF's size is the bounding box. Its obstructions cover the L only, and
 the block has no shape in the notch, so the calibration block can be placed
 there without a blockage of its own.
 
+The port delays count from the clock pin of the register nearest the mean
+clock arrival, which the sign-off command's procedure ``at_mean_arrival``
+picks. Sign-off times each corner in a session of its own and picks a
+register at each, so the hand-off writes each corner's constraints in an
+open timer session of their own, which reads the layout and the
+constraints as sign-off does, port driving cell included. The driving cells
+are then left out of the file, as they are out of the timing models. Use
+each corner's constraints with that corner's Liberty view. Each session stops
+if its file counts from another register than ``at_mean_arrival`` gives at
+that corner, and ``make views-compare`` fails if a corner's register lies
+more than 0.25 ps from that corner's mean arrival. The router ranks the
+registers by its own timer and takes another register for ``clk`` at every
+corner, so it does not write the constraints.
+
 Apply the chip's derates to the block's timing views too, and do not exempt
 the block's cell from them. The views carry no derate of their own. Timed
 with the hand-off SDC's 5% derates they agree with the routed block within
@@ -270,14 +312,64 @@ with the hand-off SDC's 5% derates they agree with the routed block within
 34 ps better than the block (run record "Hand-off views against the routed
 block").
 
+``make handoff`` and ``make views-compare`` at commit f82489b on the base
+database (rebuilt at bd42cda, the same layout as the deciding run of
+6aa0280) gave these references and port slacks. The registers are the ones
+that sign-off's own sessions took on that database (``signoff run`` with
+``--only sdc``). Each slack is the worst of any port, in the block and in the
+view, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference of ``clk``
+     - Reference of ``pclk``
+     - Setup, block and view
+     - Hold, block and view
+   * - SS
+     - ``g_pair[3].u_pair.u_extrinsic_queue.g_entry[1].u_entry.q[74]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_counters.q[68]$_SDFF_PP0_/CLK``
+     - 76.8, 76.8 (``dec_rd_ready``)
+     - 1.9, 1.8 (``scan_in[3]``)
+   * - TT
+     - ``u_dec_port.u_write_skid.g_entry[0].u_entry.q[157]$_DFF_P_/CLK``
+     - ``u_apb_regs.irq_enable[1]$_SDFFE_PP0P_/CLK``
+     - 196.1, 196.1 (``dec_rd_ready``)
+     - 0.1, -0.1 (``dec_wr_data[57]``)
+   * - FF
+     - ``u_dec_port.request_valid[1]$_SDFF_PP0_/CLK``
+     - ``u_apb_regs.u_counters.q[62]$_SDFF_PP0_/CLK``
+     - 259.0, 259.0 (``dec_rd_ready``)
+     - -4.3, -4.3 (``dec_wr_data[57]``)
+
+At FF ``dec_wr_data[164]`` misses hold too, by 1.1 ps in both, and no other
+port has negative slack at any corner. The raised database of the same date,
+which its ECO round left as the base layout, gave the same references and
+hold slacks, with the worst setup slack at 57.9, 177.2 and 240.1 ps. The
+hold figures have no driver ahead of the inputs and the data changing at the
+mean clock arrival, and Known limits below gives what the chip must add.
+The fast grade's views, from its own database at 800.0 ps, read the worst
+port setup slack at 30.3, 137.8 and 192.9 ps at SS, TT and FF
+(``dec_rd_ready``), and the decoder inputs' hold at +5.3, +0.6 and -4.5 ps
+(``dec_wr_data[57]``; ``dec_wr_data[164]`` also misses at FF), views and
+block within 0.2 ps. Its references at TT and FF are other registers than
+the base's, since the round swapped two registers to SLVT and moved the
+mean arrival by under 0.05 ps, enough to make another register the nearest.
+The comparison prints every port's slack at each corner, block beside view,
+and keeps them in ``ports.tsv`` in its folder. Its sessions have no driver
+ahead of ``clk`` either, so the mean arrival at the registers reads 328.2 ps
+at SS, 258.9 ps at TT and 222.5 ps at FF from the pin, 5 to 11 ps sooner
+than under Clocks above, where the constraints' port driver is counted.
+
 The hand-off SDC counts its port delays from clock pins of registers inside
 the block (``-reference_pin``), which a chip-level SDC cannot name. At the
 chip, count the block's port budgets from the mean register arrival given
 under Clocks above. The two resets' only bound is one period that ignores
 clock latency, and the timing view measures it from the clock pin. Take
-their slack from the block's own figures, which are over 800 ps at every
-corner. ``apb_paddr[1:0]`` and ``apb_pwdata[31:4]`` have no load in the
-block and no arc in the view.
+their slack from the block's own figures, which are over 770 ps at every
+corner in the base. ``apb_paddr[1:0]`` and ``apb_pwdata[31:4]`` have no load
+in the block and no arc in the view.
 
 Revisions
 ---------
@@ -297,12 +389,53 @@ Revisions
      - 909.0 ps (1.10 GHz)
      - ``build/eco`` from ``make eco``
      - ``signoff/ilb_raised.toml``
+   * - fast
+     - 800.0 ps (1.25 GHz)
+     - ``build/eco_fast`` from ``make eco-grade``
+     - ``signoff/ilb_fast.toml``
 
-The raised revision is a timing ECO on the base database. Its ports, pins,
-outline, clock tree and M8 and M9 grid are frozen, so either revision fits
-the same place in the chip. In the release the ECO round touched no cell, so the raised database is the
-base layout with the core clock constrained at 909.0 ps, and the same views
-serve it with the raised SDC.
+The raised revision and the fast grade are timing ECOs on the base database.
+Their ports, pins, outline, clock tree and power grid are frozen, so every
+revision fits the same place in the chip. In the release the raised
+revision's ECO round touched no cell, so its database is the base layout with
+the core clock constrained at 909.0 ps. The fast grade's round swapped 16
+cells to faster ones (0.031% of the placed cells). Take each revision's views
+from its own ``make handoff HANDOFF_REVISION=...``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - fast
+   * - Setup WNS at SS, ``func``
+     - +62.3 ps
+     - +9.9 ps
+   * - Hold WNS at SS, TT, FF
+     - +14.5, +7.4, +2.1 ps
+     - +14.5, +7.4, +2.1 ps
+   * - Placed cells, cell area
+     - 50,834, 9,030.3 um2
+     - 50,834, 9,030.3 um2
+   * - SLVT share
+     - 3.72%
+     - 3.75%
+   * - Hold buffers
+     - 5,111
+     - 5,111
+   * - Power at TT on the workload, SRAMs at their Liberty view
+     - 61.9 mW (clock tree 5.2, other logic 3.0, SRAMs 53.7)
+     - 72.5 mW (clock tree 6.1, other logic 3.6, SRAMs 62.9)
+   * - Sign-off's power (3 mW a macro added for the drop)
+     - 115.9 mW
+     - 126.5 mW
+   * - Static IR drop at TT
+     - 1.05% (7.36 mV)
+     - 1.14% (7.98 mV)
+
+The figures come from the clean-checkout run of 6aa0280. The power and drop
+figures are estimates, because the SRAM's Liberty has a typical view only,
+and each is taken on the workload at the revision's own clock.
 
 Known limits
 ------------
@@ -318,15 +451,16 @@ Known limits
   judged only for the classes beyond a stock block's.
 - The kit has no antenna rules, so no antenna check was made. Nets that
   cross into the SRAM abstract have no antenna values either.
-- The hand-off constraints count every port delay from one register, which
-  the sign-off command's procedure ``at_mean_arrival`` chose in the TT
-  session of ``make handoff``. It arrives 5.7 to 10.3 ps before the block's
-  mean clock arrival, so with those constraints and a zero minimum input
-  delay the decoder's inputs read -0.4 ps of hold at TT and -5.6 ps at FF,
-  where sign-off, which takes a reference near the mean at each corner,
-  reads no hold miss. Hold the decoder's inputs for at least 6 ps after the
-  mean clock arrival at FF, or time them against the views' hold arcs with
-  the chip's own clock arrivals.
+- With no driver ahead of the block's inputs and the data changing at the
+  mean clock arrival, the decoder's write data misses hold in the views by
+  up to 4.3 ps at FF and 0.1 ps at TT in the base and raised revisions, and
+  by up to 4.5 ps at FF in the fast grade (see Views). Hold the decoder's
+  inputs at the block's pins for at least 4.5 ps after the mean clock
+  arrival at its registers at FF, and 0.1 ps at TT, with the chip's own
+  driver counted, or time them against the views' hold arcs with the chip's
+  own clock arrivals. Timed in the same flat sessions with the constraints'
+  port driver (``BUFx4_ASAP7_75t_R``) put back, as sign-off times the block,
+  the decoder's inputs keep at least 8.0 ps of hold at FF.
 - The clock tree misses the plan's register skew of 30 ps at every corner
   (40.8 ps at SS, 41.6 ps at TT, 44.4 ps at FF) and meets its insertion
   delay at TT (see Clocks above). Sign-off's own clock checks pass, with the

@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the interleave buffer is the commit that adds this section. Its layouts and
+every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
+run in a clean checkout of commit 6aa0280, with an empty ``build/`` and an
+empty ``HOME``, and from the release run on the same build. The commits from
+6aa0280 to it add documents, run records and the hand-off
+scripts, and renew the recorded figures. None of them changes the RTL, the
+constraints or the flow that builds the layouts.
+
+What changed
+~~~~~~~~~~~~
+
+- A third revision, the fast grade, runs the core clock at 800.0 ps
+  (1.25 GHz). It is a timing ECO on the routed base database of 1.1, whose
+  RTL, floorplan, macros, pins, power grid, clock tree and testbench stay as
+  released. A reading of the base at 800.0 ps (run record "Fast grade,
+  reading of the base at 800.0 ps") found 18 endpoints under the round's
+  5 ps margin, worst -19.5 ps, all in the decoder port and one SRAM input,
+  on paths of LVT cells. One round of threshold swaps closed them: 16 cells
+  touched, 0.031% of the placed cells, with the SLVT share from 3.72% to
+  3.75% (run record "Fast grade, ECO round 1"). It has its own sign-off
+  configuration, ``signoff/ilb_fast.toml``, frozen against the base with
+  goals on the period and on the share of touched cells.
+- ``make frozen-layout`` compares the grade's supply shapes on every layer
+  below M8, its macros and its die area with the base DEF, since sign-off's
+  frozen check reads only M8, M9 and V8. It is seen to fail on a moved M5
+  strap, a moved V7 via and a moved macro.
+- ``make eco-grade-equiv`` proves the grade's netlist equal to the frozen
+  base netlist, both with the clock gate copies merged as in 1.1.
+- The layout stages are stamped by content alone. Their stamps held the
+  make call's thread count and the checkout's paths, so a call on other
+  threads (``make handoff NUM_CORES=4`` beside ``make signoff``) redid the
+  floorplan and the placement, with identical output. The stages now run on
+  a thread count of their own (``FLOW_THREADS``), and ``make signoff``
+  builds every layout first, so that a stage that is redone shows at its
+  start.
+- The hand-off constraints count each corner's port delays from the
+  register that sign-off takes at that corner, written in an open timer
+  session of their own for each mode and corner, and ``make handoff`` and
+  ``make views-compare`` serve every revision (``HANDOFF_REVISION``). The
+  decoder inputs' hold in the hand-off context went from -0.4 and -5.6 ps
+  to +0.1 and -4.3 ps at TT and FF. What remains comes from the missing
+  input driver, not from the reference, whose 5.7 to 10.3 ps offset in the
+  1.1 notes compared arrivals timed with and without the clock port's driver
+  (run record "Hand-off constraints at each corner").
+- Sign-off's DRC ran on two more draws of windows (seeds 2 and 3), with no
+  marker beyond the stock classes (run record "DRC on two more draws of
+  windows").
+
+Verdicts of 1.2
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+     - Run
+   * - base
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+       6aa0280
+   * - raised
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF OPEN``, 27 checks passed; open on ``frozen`` and the goal on
+       touched cells, both ``tool:`` rows, tried again with the same messages
+     - the same run
+   * - fast
+     - 800.0 ps (1.25 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 and the
+       goals on the period and on the touched share (0.031%) judged
+     - the same run
+   * - base, release bars
+     - 943.3 ps
+     - ``SIGNOFF PASS``, 29 checks passed; the ``record`` check 23 of 23
+     - ``signoff run signoff/ilb.toml --release`` on the same build
+
+The release run counts coverage and mutants by the design's own bench
+alone (lines and branches 100%, mutants 29 of 30 and 19 of 20, the
+survivors 7 and 90 as before) and ran beside the raised revision's sign-off
+on the same build. The project's own checks of the same run all
+passed but the clock report, the frozen layout and the grade's
+equivalence with the base included. The hand-off views of the three
+revisions, written at f82489b from the same layouts (byte for byte), passed
+their comparison with the block.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner (40.8, 41.6 and
+  44.4 ps at SS, TT and FF), as in 1.1. The item stands in
+  ``signoff/pending``.
+- The raised revision's ECO round touched no cell again, so its database is
+  the base database, and the two items of sign-off's ``frozen`` check stand
+  in ``signoff/pending`` as faults of the command. The fast grade shows that
+  the same check and goal judge a database that a round has changed.
+- In the hand-off context, with no driver ahead of the inputs, the decoder's
+  write data misses hold by up to 4.3 ps at FF (4.5 ps in the fast grade)
+  and 0.1 ps at TT, and the integration notes ask the chip for that hold.
+- The fast grade keeps 9.9 ps of setup slack at SS, in the detector port
+  (``u_emit_beat`` to ``u_extrinsic_output``), and 12.0 ps at the SRAM
+  inputs, whose figure rests on the typical-only view.
+- The items open at 1.1 that 1.2 did not change remain: survivor 90 of the
+  mutants and the SRAM's typical-only view. DRC has now been read on 335
+  distinct windows of the 990 over three draws.
+
 Release 1.1
 -----------
 

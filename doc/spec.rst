@@ -5,8 +5,8 @@ The interleave buffer (level and top module ``ilb``) keeps the four LDPC
 codewords of a 4 KB sector between the soft detector and the LDPC decoder for
 all global iterations. It is one flat hardened block in ASAP7 with 18 SRAM
 macros and about 50,000 placed cells. The core clock runs at 1.06 GHz in the
-base revision and at 1.10 GHz in the raised revision, which is reached by
-timing ECO on the routed base database. Ports, registers and resets are
+base revision, at 1.10 GHz in the raised revision and at 1.25 GHz in the fast
+grade, both reached by timing ECO on the routed base database. Ports, registers and resets are
 specified in :doc:`interface`, and this document describes how the block
 implements them.
 
@@ -367,15 +367,16 @@ Clocks, resets and modes
      - Mode ``shift``
    * - ``core_clk``
      - ``clk``
-     - 943.3 ps, or 909.0 ps in the raised revision
+     - 943.3 ps, 909.0 ps in the raised revision, 800.0 ps in the fast grade
      - 10 ns
    * - ``apb_clk``
      - ``pclk``
      - 5 ns, asynchronous to ``core_clk``
      - 10 ns
 
-Setup uncertainty is 3% of each clock's period. The raised revision keeps the
-base figure of 28.3 ps, because both revisions share one limits file. Hold
+Setup uncertainty is 3% of each clock's period. The raised revision and the
+fast grade keep the base figure of 28.3 ps, because all three share one
+limits file. Hold
 uncertainty is 8 ps. Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0.
 Mode ``shift`` holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so that
 shift and slow capture are both timed. Port delays count from the mean clock
@@ -1040,13 +1041,50 @@ cells that its figures feed, stay open as faults of the command, and the
 round's count of touched cells stands in for them. The round's repair path
 has not yet run on a change in a signed-off database.
 
+Fast grade
+----------
+
+The fast grade runs the core clock at 1.25 GHz (800.0 ps) for drives that
+qualify above 1.10 GHz. It is reached by timing ECO rounds on the routed base
+database under the raised revision's rules: function, floorplan, macros,
+ports, pins and their order, outline, power grid and clock tree stay frozen,
+and sizing, Vt swaps, buffers and moves may touch at most 3% of the placed
+cells over all rounds, with SLVT at most 25% of the cells. The setup
+uncertainty stays 28.3 ps, which is more than 3% of 800.0 ps. The port
+budgets stay 40% (320.0 ps) on the detector port and 45% (360.0 ps) on the
+decoder port, and the APB budget stays 2.5 ns.
+
+The rounds start from a reading of the base at 800.0 ps on sign-off's
+extraction (``make grade-reading``): the worst setup path of each endpoint,
+by path class, with the endpoints under the round's margin and the cells on
+their paths. Each round is planned from it. ``make eco-grade`` runs the
+rounds that ``GRADE_ROUNDS`` in ``eco/grade.mk`` lists, each with the setup
+moves that it may use (``eco/grade_round.tcl``). A round keeps every cell
+that drives a clock net as it is, repairs setup below a margin of 5 ps and
+hold below 2 ps, and places and routes again only where a footprint or the
+cell count changed, because a Vt twin has the same footprint and pins. It
+counts the cells that it added, resized, moved or removed against its start
+and against the base, over the placed cells that sign-off counts (fill,
+decap and tap cells and the SRAMs left out).
+
+The 5 ps margin is the largest difference between the round's timing and
+sign-off's that the run record "Flow timing against sign-off" found on the
+paths that a round repairs (1.7 ps, optimistic, at input ports), with room
+for a net routed again. ``make eco-grade-equiv`` proves the grade's netlist
+equal to the frozen base netlist, both with the clock gate copies merged,
+and ``make signoff-grade`` signs it off with ``signoff/ilb_fast.toml``. Its
+frozen check covers the wires on M8, M9 and V8, and ``make frozen-layout``
+compares the supply nets' shapes on every lower layer and the macros' places
+with the base DEF. The goals are the 800.0 ps period and at most 3% of the
+placed cells touched.
+
 Sign-off
 --------
 
 The block is one level, ``ilb``, configured in ``signoff/ilb.toml`` with the
-locked limits in ``signoff/ilb.limits.toml``. The raised revision has its own
-configuration, ``signoff/ilb_raised.toml``, with the same limits, and both
-include the settings that they share from ``signoff/ilb_common.toml``. Since
+locked limits in ``signoff/ilb.limits.toml``. The raised revision and the
+fast grade have their own configurations, ``signoff/ilb_raised.toml`` and
+``signoff/ilb_fast.toml``, with the same limits, and all three include the settings that they share from ``signoff/ilb_common.toml``. Since
 the block has one level, its flat timing is the sign-off timing.
 
 .. list-table::

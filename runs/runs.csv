@@ -40,3 +40,10 @@ clock_measured_size_h,3,route,81.4,0.0,6.2,,,
 signoff_preview_03978d3,3,signoff,,,,,,
 signoff_release_1_1,3,signoff,62.3,0.0,2.1,,0,9030.3
 eco_raised_1_1_round1,3,eco,41.7,0.0,2.2,,,
+grade_reading_800,3,route,-19.5,,,,,9030.3
+grade_trial_round1_800,3,eco,9.9,0.0,2.2,,0,9030.3
+grade_trial_signoff_800,3,signoff,9.9,0.0,2.1,,0,9030.3
+signoff_release_1_2_base,3,signoff,62.3,0.0,2.1,,0,9030.3
+signoff_release_1_2_raised,3,signoff,43.5,0.0,2.1,,0,9030.3
+eco_grade_1_2_round1,3,eco,9.9,0.0,2.2,,0,9030.3
+signoff_release_1_2_fast,3,signoff,9.9,0.0,2.1,,0,9030.3

@@ -20,6 +20,28 @@ ilb,setup_slack_ns,0.062328
 ilb,synth_cells,39238
 ilb,timed_endpoints,79152
 ilb,wire_length_um,908993
+ilb_fast,bench_cycles,120512
+ilb_fast,bench_dec_read_cycles,144
+ilb_fast,bench_det_pass_cycles,9216
+ilb_fast,bench_det_stall_cycles,0
+ilb_fast,bench_queue_peak_ext,1
+ilb_fast,bench_queue_peak_llr,1
+ilb_fast,bench_steady_end_ns,113392
+ilb_fast,bench_steady_start_ns,67
+ilb_fast,cell_area_um2,9030.33
+ilb_fast,core_area_um2,95820.1
+ilb_fast,die_area_um2,97163.2
+ilb_fast,eco_touched_pct,0.031475
+ilb_fast,excepted_endpoints,30996
+ilb_fast,exceptions,17
+ilb_fast,hold_slack_ns,0.002145
+ilb_fast,max_delays_ns,15.8
+ilb_fast,period_ns,0.8
+ilb_fast,power_mw,126.536
+ilb_fast,setup_slack_ns,0.009942
+ilb_fast,synth_cells,39238
+ilb_fast,timed_endpoints,79152
+ilb_fast,wire_length_um,908984
 ilb_raised,bench_cycles,120512
 ilb_raised,bench_dec_read_cycles,144
 ilb_raised,bench_det_pass_cycles,9216
