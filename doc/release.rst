@@ -4,11 +4,11 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of the interleave buffer is the commit that adds this section. Its layouts and
+Release 1.2 of the interleave buffer is commit 5b49d56. Its layouts and
 every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
 run in a clean checkout of commit 6aa0280, with an empty ``build/`` and an
 empty ``HOME``, and from the release run on the same build. The commits from
-6aa0280 to it add documents, run records and the hand-off
+6aa0280 to 5b49d56 add documents, run records and the hand-off
 scripts, and renew the recorded figures. None of them changes the RTL, the
 constraints or the flow that builds the layouts.
 
