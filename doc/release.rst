@@ -38,7 +38,8 @@ What changed
   floorplan and the placement, with identical output. The stages now run on
   a thread count of their own (``FLOW_THREADS``), and ``make signoff``
   builds every layout first, so that a stage that is redone shows at its
-  start.
+  start. A second ``make signoff`` in the deciding build, at another thread
+  count, redid no stage.
 - The hand-off constraints count each corner's port delays from the
   register that sign-off takes at that corner, written in an open timer
   session of their own for each mode and corner, and ``make handoff`` and

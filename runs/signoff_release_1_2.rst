@@ -150,6 +150,11 @@ grade 3.75% within 25%), the hold buffers, the path classes, the frozen
 layout and the three equivalence proofs. ``make signoff`` ended
 ``signoff: failed: clock-report``.
 
-A second ``make signoff`` in the same build, at ``NUM_CORES=4``, started
-with ``signoff-layouts: every layout is up to date``: no flow stage and no
-ECO round was redone.
+A second ``make signoff`` in the same build, at ``NUM_CORES=4`` and without
+``--record``, started with ``signoff-layouts: every layout is up to date``
+and ran whole in 1 hour 41 minutes: no stamp changed, and no flow stage and
+no ECO round was redone. Its sign-offs, now with recorded figures to compare
+against, gave ``SIGNOFF PASS ilb`` (29, ``record`` 23 of 23), ``SIGNOFF OPEN
+ilb_raised`` on the same two ``tool:`` rows (28) and ``SIGNOFF PASS
+ilb_fast`` (30, ``record`` 24 of 24), and it ended ``signoff: failed:
+clock-report`` as the first.
