@@ -40,6 +40,20 @@ export CTS_PAIR_SRAM_BUFFER   = BUFx8_ASAP7_75t_SL
 export CTS_SRAM_LEAD_TARGET   = 65
 export CTS_PAD_BUFFER         = BUFx4_ASAP7_75t_SL
 export CTS_PAD_GAP            = 12
+# Settings of the attempts for release 1.3 (run record "Clock tree attempts
+# for release 1.3"); the release keeps the tree of 1.2. Clock gate copies are
+# made by the builder (builder), not at all (none), or one to each group of
+# registers within the span in um (spread). A pair's branch buffer stands in
+# its channel (channel) or amid its loads (loads), behind a chain of delay
+# stages. An empty skew limit leaves the builder its own. The SRAM driver
+# stands at the SRAMs (srams) or beside the cell that drives its tap (tap).
+export CTS_GATE_COPIES        = builder
+export CTS_COPY_SPAN          = 60
+export CTS_BRANCH_PLACE       = channel
+export CTS_MAX_SKEW           =
+export CTS_PAIR_DELAY_STAGES  = 0
+export CTS_PAIR_DELAY_BUFFER  = BUFx2_ASAP7_75t_SL
+export CTS_SRAM_DRIVER_PLACE  = srams
 export SCAN_ENABLE_BUFFER     = BUFx12f_ASAP7_75t_L
 
 # Routing
@@ -48,6 +62,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(BACKEND_DIR)/global_route_layers.tcl
+# Clock nets whose spanning tree is this long or longer, in um, keep to
+# these layers
+export CLOCK_LONG_NET_LENGTH = 100
+export CLOCK_LONG_NET_LAYERS = M6-M7
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 
 # After routing
@@ -56,13 +74,14 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 # carries to the other corners), repairs hold below the floor, and recovers
 # leakage down to the setup floor. The stock power recovery stays off. The
 # target lies 2 ps under the plan's 30 ps, and no clock edge may pass the
-# clock slew limit.
+# clock slew limit. The floor keeps the worst setup slack at SS above the
+# 62.3 ps of release 1.2: at 40 ps, recovery took an input path to 47.8 ps.
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
 export RECOVER_POWER         = 0
 export CLOCK_SKEW_TARGET     = 28
 export CLOCK_LEAF_SLEW_LIMIT = 60
 export ROUTED_HOLD_FLOOR     = 2
-export RECOVERY_SLACK_FLOOR  = 40
+export RECOVERY_SLACK_FLOOR  = 65
 export RECOVERY_SLEW_LIMIT   = 200
 export RECOVERY_SLVT_LIMIT   = 20
 

@@ -56,6 +56,111 @@ proc slvt_twin { master } {
   return NULL
 }
 
+# Copy each clock gate whose registers lie far apart, one copy to each group
+# of them. A gate that drives registers over 150 um needs two levels of
+# buffers below it, which made the latest leaves, while the copies that the
+# builder makes run on the free clock: each copy's clock pin takes the full
+# clock rate, and 432 of them cost 1.1 mW.
+proc mangled { name } {
+  return [string map {[ _ ] _ . _ \\ {}} $name]
+}
+
+proc group_points { points count } {
+  set order [lsort -real -index 0 $points]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] } {
+    set order [lsort -real -index 1 $points]
+  }
+  set size [expr { double([llength $order]) / $count }]
+  set centres {}
+  for { set group 0 } { $group < $count } { incr group } {
+    set slice [lrange $order [expr { int($group * $size) }] [expr { int(($group + 1) * $size) - 1 }]]
+    lappend centres [list [expr { [tcl::mathop::+ {*}[lmap point $slice { lindex $point 0 }]] / double([llength $slice]) }] \
+                          [expr { [tcl::mathop::+ {*}[lmap point $slice { lindex $point 1 }]] / double([llength $slice]) }]]
+  }
+  for { set round 0 } { $round < 5 } { incr round } {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      set best 0
+      set best_gap 1e30
+      for { set group 0 } { $group < $count } { incr group } {
+        lassign [lindex $centres $group] cx cy
+        set gap [expr { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) }]
+        if { $gap < $best_gap } {
+          set best $group
+          set best_gap $gap
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    foreach members $groups {
+      if { [llength $members] == 0 } {
+        lappend centres {1e30 1e30}
+        continue
+      }
+      lappend centres [list [expr { [tcl::mathop::+ {*}[lmap point $members { lindex $point 0 }]] / double([llength $members]) }] \
+                            [expr { [tcl::mathop::+ {*}[lmap point $members { lindex $point 1 }]] / double([llength $members]) }]]
+    }
+  }
+  set filled {}
+  foreach members $groups {
+    if { [llength $members] > 0 } {
+      lappend filled $members
+    }
+  }
+  return $filled
+}
+
+if { $::env(CTS_GATE_COPIES) eq "spread" } {
+  set copies 0
+  set copied 0
+  set span_limit [expr { $::env(CTS_COPY_SPAN) * $dbu }]
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] != $inst } {
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $x $y $iterm]
+      }
+    }
+    if { [llength $points] < 2 } {
+      continue
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $span_limit } {
+      continue
+    }
+    set groups [group_points $points [expr { int(ceil(double($span) / $span_limit)) }]]
+    foreach members [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] "clone_${copies}_[mangled [$inst getName]]"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "clknet_copy_${copies}"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $members {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr copied
+  }
+  global_connect
+  utl::info FLW 809 "Clock tree: $copied clock gates whose registers span over $::env(CTS_COPY_SPAN) um got $copies copies."
+}
+
 # Place each clock gate at the centre of the registers that it drives. The
 # placer leaves a gate beside its enable logic, up to 150 um from its
 # registers, and the tree below the gate then needs an extra level.
@@ -153,22 +258,54 @@ foreach pair [lsort -integer [dict keys $sram_pins]] {
   set middle_y [expr { ($top + $bottom) / 2.0 / $dbu }]
   dict set sram_places $pair [list $channel_x [expr { $top / double($dbu) - 2.0 }]]
 
+  # Put the branch buffer amid its loads, or in the middle of the channel
+  set branch_place [list $channel_x $middle_y]
+  if { $::env(CTS_BRANCH_PLACE) eq "loads" } {
+    set xs {}
+    set ys {}
+    foreach iterm [$core_net getITerms] {
+      if { [pair_of [[$iterm getInst] getName]] == $pair } {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set branch_place [list [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu }] \
+                           [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu }]]
+  }
   set branch [insert_buffer -buffer_cell $::env(CTS_PAIR_BRANCH_BUFFER) \
-    -load_pins [get_pins $loads] -location [list $channel_x $middle_y] \
+    -load_pins [get_pins $loads] -location $branch_place \
     -buffer_name clock_pair${pair}_branch -net_name clock_pair${pair}_registers]
   set branch_name [get_full_name $branch]
+  set kept [list $branch]
+
+  # Delay the branch behind the root by a chain of small buffers, so that
+  # the builder reaches the root early enough for the SRAMs to lead
+  set first $branch_name
+  for { set stage 0 } { $stage < $::env(CTS_PAIR_DELAY_STAGES) } { incr stage } {
+    set delay [insert_buffer -buffer_cell $::env(CTS_PAIR_DELAY_BUFFER) \
+      -load_pins [get_pins $first/A] -location $branch_place \
+      -buffer_name clock_pair${pair}_delay$stage -net_name clock_pair${pair}_delay$stage]
+    lappend kept $delay
+    set first [get_full_name $delay]
+  }
   set root [insert_buffer -buffer_cell $::env(CTS_PAIR_ROOT_BUFFER) \
-    -load_pins [get_pins $branch_name/A] -location [dict get $sram_places $pair] \
+    -load_pins [get_pins $first/A] -location [dict get $sram_places $pair] \
     -buffer_name clock_pair${pair}_root -net_name clock_pair${pair}_root]
-  set_dont_touch [list $branch $root]
+  set_dont_touch [concat $kept [list $root]]
   dict set roots $pair [get_full_name $root]
   utl::info FLW 804 "Clock tree: pair $pair branch drives [llength $loads] registers and gates."
 }
 
-# Build the trees of both clocks below the ports and the pair buffers. The
-# builder may copy a clock gate to each group of its registers, which takes
-# the buffers below the gate out of the clock path.
-clock_tree_synthesis -buf_list $::env(CTS_CLOCK_BUFFERS) -apply_ndr none -clone_clock_gates
+# Build the trees of both clocks below the ports and the pair buffers
+set tree_options {}
+if { $::env(CTS_GATE_COPIES) eq "builder" } {
+  lappend tree_options -clone_clock_gates
+}
+if { [info exists ::env(CTS_MAX_SKEW)] && $::env(CTS_MAX_SKEW) ne "" } {
+  lappend tree_options -max_skew $::env(CTS_MAX_SKEW)
+}
+clock_tree_synthesis -buf_list $::env(CTS_CLOCK_BUFFERS) -apply_ndr none {*}$tree_options
 
 # Keep the tree in one flavour: the builder sizes the clock gates from both
 set swapped 0
@@ -251,6 +388,17 @@ foreach pair [lsort -integer [dict keys $roots]] {
     [$driver findITerm A] connect $upper
     set tap_net $upper
     incr levels
+
+    # Move the driver beside the cell that drives its tap, so that the long
+    # wire to the SRAMs loads the driver's own net and not the tree's
+    if { $::env(CTS_SRAM_DRIVER_PLACE) eq "tap" } {
+      foreach iterm [$upper getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lassign [[$iterm getInst] getLocation] x y
+          $driver setLocation $x $y
+        }
+      }
+    }
   }
   set_dont_touch [get_cells [$driver getName]]
   utl::info FLW 806 [format "Clock tree: pair %d SRAMs hang %d levels above the pair's root on %s, leading by %.1f early at the fast corner." \
