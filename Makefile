@@ -242,6 +242,52 @@ path-classes: $(FINAL_DIR)/ilb.gds eco eco-grade
 	for log in $(FINAL_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log $(GRADE_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
 	exit $$status
 
+# Clock power of the routed base by part of the tree, from the power table
+# of the base's sign-off run
+SIGNOFF_BASE = build/signoff/ilb
+.PHONY: clock-power gate-spread tree-reading
+clock-power: $(FINAL_DIR)/ilb.gds
+	POWER_DESIGN=$(SIGNOFF_BASE)/layout/final.odb POWER_SPEF=$(SIGNOFF_BASE)/parasitics/TT.spef \
+	POWER_TABLE=$(SIGNOFF_BASE)/power/instances.tsv POWER_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	POWER_REPORT=$(FINAL_DIR)/clock_power.txt $(OPENROAD) -exit scripts/clock_power.tcl > $(FINAL_DIR)/clock_power.log 2>&1 || \
+	  { tail -n 20 $(FINAL_DIR)/clock_power.log; exit 1; }
+	cat $(FINAL_DIR)/clock_power.txt
+
+# Span of each clock gate's registers in the routed base
+gate-spread: $(FINAL_DIR)/ilb.gds
+	SPREAD_DESIGN=$(FINAL_DIR)/ilb.def PLATFORM_DIR=$(PLATFORM_DIR) SPREAD_REPORT=$(FINAL_DIR)/gate_spread.txt \
+	  $(OPENROAD) -exit scripts/gate_spread.tcl > $(FINAL_DIR)/gate_spread.log 2>&1 || \
+	  { tail -n 20 $(FINAL_DIR)/gate_spread.log; exit 1; }
+	head -n 20 $(FINAL_DIR)/gate_spread.txt
+
+# The tree after global routing, on the router's estimate of the global
+# routes: clock report at each corner, setup by path class at SS, hold
+# buffers, and clock power estimated with a workload's activity
+TREE_DIR      = $(FLOW_BUILD)/tree_reading
+TREE_ACTIVITY ?= $(SIGNOFF_BASE)/activity/activity.tcl
+tree-reading: $(FINAL_DIR)/ilb.gds
+	rm -rf $(TREE_DIR)
+	mkdir -p $(TREE_DIR)
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb CLOCK_SPEF=global_route CLOCK_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) CLOCK_REPORT=$(TREE_DIR)/clock_$$corner.txt \
+	  $(PNR_CMD) -threads 1 -exit scripts/clock_report.tcl > $(TREE_DIR)/clock_$$corner.log 2>&1; \
+	  test -s $(TREE_DIR)/clock_$$corner.txt || { tail -n 20 $(TREE_DIR)/clock_$$corner.log; exit 1; }; \
+	  sed -n 4p $(TREE_DIR)/clock_$$corner.txt; done
+	PATHS_CORNER=SS PATHS_DESIGN=$(ORFS_RESULTS)/5_1_grt.odb PATHS_SPEF=global_route PATHS_SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) PATHS_REPORT=$(TREE_DIR)/paths_SS.csv \
+	  $(PNR_CMD) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(TREE_DIR)/paths_SS.log 2>&1 || \
+	  { tail -n 20 $(TREE_DIR)/paths_SS.log; exit 1; }
+	grep '^path_classes: [a-z_]* ' $(TREE_DIR)/paths_SS.log
+	DEF_DB=$(ORFS_RESULTS)/5_1_grt.odb DEF_FILE=$(TREE_DIR)/5_1_grt.def $(PNR_CMD) -exit scripts/write_def.tcl \
+	  > $(TREE_DIR)/write_def.log 2>&1 || { tail -n 20 $(TREE_DIR)/write_def.log; exit 1; }
+	@echo "tree-reading: hold buffers after global routing: $$(grep -cE '^ *- hold[0-9]+ ' $(TREE_DIR)/5_1_grt.def)"
+	POWER_DESIGN=$(TREE_DIR)/5_1_grt.def POWER_SPEF=estimate POWER_ACTIVITY=$(TREE_ACTIVITY) POWER_SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_REPORT=$(TREE_DIR)/clock_power.txt \
+	  $(OPENROAD) -exit scripts/clock_power.tcl > $(TREE_DIR)/clock_power.log 2>&1 || \
+	  { tail -n 20 $(TREE_DIR)/clock_power.log; exit 1; }
+	grep '^total' $(TREE_DIR)/clock_power.txt
+
 # Hold buffers of the routed netlist, and those on scan links
 .PHONY: hold-buffers
 hold-buffers: $(FINAL_DIR)/ilb.gds

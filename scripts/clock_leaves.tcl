@@ -43,6 +43,10 @@ if { $spef_file eq "estimate" } {
     source $::env(ESTIMATE_RULES_TCL)
   }
   estimate_parasitics -placement
+} elseif { $spef_file eq "global_route" } {
+  source $platform/setRC.tcl
+  source $::env(ESTIMATE_RULES_TCL)
+  estimate_parasitics -global_routing
 } else {
   if { ![file exists $spef_file] } {
     puts "clock_leaves: $spef_file does not exist"

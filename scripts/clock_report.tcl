@@ -34,7 +34,7 @@ foreach file [list $design $sdc_file] {
     exit 2
   }
 }
-if { $spef_file ne "estimate" && ![file exists $spef_file] } {
+if { $spef_file ni {estimate global_route} && ![file exists $spef_file] } {
   puts "clock_report: no parasitics: $spef_file does not exist"
   exit 2
 }
@@ -54,6 +54,11 @@ if { $spef_file eq "estimate" } {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif { $spef_file eq "global_route" } {
+  puts "clock_report: estimating parasitics from the global routes"
+  source $platform/setRC.tcl
+  source $::env(ESTIMATE_RULES_TCL)
+  estimate_parasitics -global_routing
 } else {
   puts "clock_report: reading $spef_file"
   read_spef $spef_file

@@ -22,7 +22,7 @@ if { [info exists ::env(PATHS_PERIOD)] && $::env(PATHS_PERIOD) ne "" } {
   set ::env(CORE_PERIOD) $::env(PATHS_PERIOD)
 }
 
-foreach file [list $design $spef_file $sdc_file] {
+foreach file [list $design $sdc_file {*}[expr { $spef_file eq "global_route" ? {} : [list $spef_file] }]] {
   if { ![file exists $file] } {
     puts "path_classes: $file does not exist"
     exit 2
@@ -37,8 +37,15 @@ read_corner_libraries $platform $corner
 # Read the routed design, its parasitics and the constraints
 puts "path_classes: reading $design"
 read_layout $platform $design
-puts "path_classes: reading $spef_file"
-read_spef $spef_file
+if { $spef_file eq "global_route" } {
+  puts "path_classes: estimating parasitics from the global routes"
+  source $platform/setRC.tcl
+  source $::env(ESTIMATE_RULES_TCL)
+  estimate_parasitics -global_routing
+} else {
+  puts "path_classes: reading $spef_file"
+  read_spef $spef_file
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
