@@ -69,6 +69,7 @@ signoff-grade: $(GRADE_DIR)/ilb.gds
 # endpoints under the round's margin and the cells on their paths
 READING_DIR = build/reading/base_$(GRADE_PERIOD)
 grade-reading: $(FINAL_DIR)/ilb.gds
+	mkdir -p $(READING_DIR)
 	READING_DESIGN=$(FINAL_DIR)/ilb.def READING_SPEF=$(FINAL_DIR)/ilb.spef READING_SDC=$(FLOW_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) READING_DIR=$(READING_DIR) READING_MARGIN=$(GRADE_SETUP_MARGIN) \
 	READING_PERIOD=$(GRADE_PERIOD) $(OPENROAD) -threads $(NUM_CORES) -exit scripts/slack_reading.tcl \

@@ -120,7 +120,12 @@ if { $setup < $setup_goal || $hold < $hold_goal } {
   set after [report_round "after round $round"]
 }
 
-# Count the touched cells against the start
+# Count the touched cells against the start. Fill, decap and tap cells and
+# the SRAMs are left out, as sign-off leaves them out of its count of placed
+# cells.
+proc physical { master } {
+  return [regexp {^(FILLER|DECAP|TAPCELL|fakeram)} $master]
+}
 set added 0
 set resized 0
 set moved 0
@@ -129,7 +134,7 @@ set names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set names $name 1
-  if { [string match FILLER* [[$inst getMaster] getName]] } {
+  if { [physical [[$inst getMaster] getName]] } {
     continue
   }
   if { ![dict exists $start_cells $name] } {
@@ -145,7 +150,7 @@ foreach inst [$block getInsts] {
 }
 set cells 0
 dict for {name entry} $start_cells {
-  if { [string match FILLER* [lindex $entry 0]] } {
+  if { [physical [lindex $entry 0]] } {
     continue
   }
   incr cells
