@@ -1,0 +1,273 @@
+Interleave buffer user guide
+============================
+
+The interleave buffer (``ilb``) holds the four LDPC codewords of a 4 KB
+sector between the soft detector and the LDPC decoder of a hard-disk read
+channel, for every global iteration. The detector exchanges four positions a
+cycle in track order and the decoder 64 positions a cycle in codeword order.
+A bank map that rotates by slot and word keeps the decoder stream free of
+bank conflicts.
+
+The block is one flat design in ASAP7, with 18 ``fakeram_256x128`` banks in
+nine facing pairs on an L-shaped outline. It comes in three revisions, which
+share one routed base database:
+
+==================  =====================  ===================================
+Revision            Core clock             Reached by
+==================  =====================  ===================================
+Base                1.06 GHz (943.3 ps)    the flow
+Raised              1.10 GHz (909.0 ps)    timing ECO
+Fast grade          1.25 GHz (800.0 ps)    timing ECO on the base database
+==================  =====================  ===================================
+
+Setting up
+----------
+
+You need the machine's open tools (OpenROAD-flow-scripts in ``$FLOW_HOME``,
+OpenROAD, Verilator, KLayout), the ASAP7 platform of the flow, the sign-off
+command ``signoff`` and the team's synthesis, layout, simulation and
+equivalence tools. ``signoff`` is the project's sign-off, and only its
+``SIGNOFF PASS`` counts as signed off. ``tools/`` names the team's tools,
+gives their versions and says which of them runs each step.
+
+Keep ``build/`` as a link to a folder under ``/var/cache`` if you want the
+results to outlive the checkout. Every stage is redone when the content of
+its inputs changes, and only then. The layout stages run on a thread count
+of their own (``FLOW_THREADS``), so ``NUM_CORES`` does not change a layout
+or redo a stage.
+
+Make targets
+------------
+
+You run every step through make, and ``make`` on its own runs ``make
+place``. ``make ci`` is the test command that CI runs.
+
+=========================  ===================================================
+Command                    What it does
+=========================  ===================================================
+``make ci``                the test command, with everything below that CI
+                           runs
+``make bench``             the testbench's thirteen runs in Verilator, with
+                           the checks bound into the design
+``make bench-sim``         the same runs in the four-state simulator
+``make bench-depths``      the workload and the queue load run at
+                           ``WQ_DEPTH`` 1, 2 and 3 against the stall budget
+``make bench-cases``       each of the bench's own checks on a broken copy
+                           of the RTL
+``make bench-bounds``      the same runs in the four-state simulator with
+                           the array pointer bounds bound in (``make
+                           bench-bounds-case``: every bound one entry short)
+``make test-model``        the reference model's tests
+``make model``             the two protocol models (outside CI, installs rumur)
+``make synth``             synthesis at the slow corner
+``make place``             floorplan, power grid, scan, placement and checks
+``make check-cases``       each placement check on a bad input
+``make equiv``             equivalence of the placed netlist with the RTL
+``make early``             ``signoff run --early`` on the placed design
+``make final``             clock tree, routing, fill and GDS
+``make final-equiv``       equivalence of the routed netlist with the RTL,
+                           with the copies of each clock gate merged into
+                           the gate (``make equiv-merge-cases``: a copy on
+                           another enable is refused)
+``make clock-report``      skew, insertion delay and SRAM lead at SS, TT, FF
+``make clock-leaves``      the clock leaves by pair and branch, and the
+                           earliest and latest ones stage by stage
+``make hold-buffers``      hold buffers of the routed netlist, and those on
+                           scan links
+``make path-classes``      worst setup slack at SS by path class, of the
+                           three revisions
+``make flow-vs-signoff``   the flow's timing beside sign-off's, endpoint by
+                           endpoint
+``make handoff``           GDS, LEF, Liberty at each corner, netlist, SPEF,
+                           SDC
+``make views-compare``     the hand-off views timed and read back against
+                           the routed block (``make views-cases``: its bad
+                           inputs)
+``make eco``               the raised revision's timing ECO rounds
+``make eco-equiv``         equivalence of the raised netlist with the RTL
+``make grade-reading``     the base's setup slack at 800.0 ps by path class,
+                           with the endpoints under the ECO margin and the
+                           cells on their paths
+``make eco-grade``         the fast grade's timing ECO rounds
+``make eco-grade-equiv``   equivalence of the fast grade's netlist with the
+                           base netlist (``make equiv-base-case``: a netlist
+                           with one inverter made a buffer is refused)
+``make frozen-layout``     the fast grade's supply shapes below M8, macros
+                           and die area against the base DEF
+``make grade-cells``       the fast grade's SLVT share and hold buffers
+``make slack-totals``      setup and hold WNS and TNS of each revision's
+                           sign-off run, by mode and corner
+``make signoff``           every layout, then the whole sign-off of the three
+                           revisions, with the project's own checks
+=========================  ===================================================
+
+Repository
+----------
+
+=================  ===========================================================
+Folder             Contents
+=================  ===========================================================
+``rtl/``           SystemVerilog, one module per file
+``tb/``            self-checking testbench and the SRAM simulation model
+``model/``         Python reference model and the Murphi protocol models
+``constraints/``   SDC by mode (``func``, ``shift``)
+``flow/``          floorplan, pins, power grid, scan, clock tree, routing and
+                   hand-off scripts, and the flow settings
+``eco/``           the raised revision's and the fast grade's timing ECOs
+``signoff/``       sign-off configurations, locked limits, pending items
+``scripts/``       the project's own checks
+``tools/``         everything that names the team's own tools
+``doc/``           specification, interface, design review, integration notes
+``runs/``          run table and a record of each run that decided something
+=================  ===========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5b49d56. Its layouts and every figure of the README
+come from one ``make signoff`` run in a clean checkout of commit 6aa0280,
+followed by the release run (``signoff run signoff/ilb.toml --release``) on
+the same build. The commits from 6aa0280 to 5b49d56 add documents, run
+records and the hand-off scripts, and renew ``runs/signoff.csv``. None of
+them changes the RTL, the constraints or the flow that builds the layouts.
+
+Release 1.2 adds the fast grade at 1.25 GHz (800.0 ps). It is reached by a
+timing ECO round on the base database, which is release 1.1's layout byte
+for byte. Release 1.1 is commit 9905952 (figures from e99e2fd) and release
+1.0 is commit bc30a21 (figures from a780393). The release notes ("Release
+notes") give what changed and why.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+==================  ================  ========================================
+Revision            Status            Sign-off run
+==================  ================  ========================================
+Base                signed off        ``SIGNOFF PASS`` on the routed base
+                                      database, and the release run passed
+Fast grade          signed off        ``SIGNOFF PASS`` at 800.0 ps, with its
+                                      frozen check and its goal on the share
+                                      of touched cells judged
+Raised              not signed off    ``SIGNOFF OPEN`` on two items of its
+                                      ``frozen`` check
+==================  ================  ========================================
+
+The two open items of the raised revision are items that the command cannot
+judge (section Open items). The raised revision is the base database, signed
+off at 909.0 ps in every other check. The project's own clock report fails
+on the register skew at SS, TT and FF (section Open items), so ``make
+signoff`` as a whole does not pass.
+
+Margin of the SRAM paths
+------------------------
+
+The SRAM's setup and the macro's clock-to-output come from its typical view
+with a 10% derate. At SS the worst setup slack of the SRAM read path (R2 to
+R3) is +301.3 ps in the base revision, +267.0 ps in the raised one and
++158.0 ps in the fast grade. That of the SRAM inputs is +143.2, +108.9 and
++12.0 ps (``make path-classes``). Those slacks bound how much slower a
+compiled memory's slow view may be.
+
+The project's own checks
+------------------------
+
+The project's own checks cover what sign-off does not measure:
+
+- ``scripts/check_floorplan.py`` (utilization over the L, the empty notch,
+  pin sides, macro orientation, chains, routing layers)
+- ``scripts/scan_shift`` (a shift through every chain)
+- ``scripts/reset_x`` (no control output unknown after reset)
+- ``scripts/clock_report.tcl`` (skew, insertion delay and SRAM lead)
+- ``scripts/slvt_share.py``
+- ``scripts/stall_figure.py``
+- the comparison of the hand-off views (``scripts/compare_views``)
+- the flow's timing against sign-off's (``scripts/flow_vs_signoff.py``)
+
+Each is seen to fail on a bad case in ``tests/cases/``. ``make signoff``
+runs the first six after the command, then
+``scripts/compare_frozen_layout.py`` on the fast grade, with the equivalence
+of the three routed netlists last. In the ``make signoff`` run of release
+1.2 all of them passed but the clock report.
+
+The bench's own checks are bound into the design (``tb/ilb_tb_checks.sv``:
+synchronizer outputs, reset values, queue peaks) and run in ``make bench``.
+``make bench-cases`` shows each of them failing on a broken copy of the RTL.
+The bounds on the FIFO and write-queue read pointers
+(``tests/bounds/ilb_pointer_bounds.sv``) run in ``make bench-bounds``, and
+``make bench-bounds-case`` shows them failing with every bound one entry
+short.
+
+Open items
+----------
+
+``signoff/pending`` lists what sign-off judges and does not pass, and the
+project's own checks that miss.
+
+Clock tree
+~~~~~~~~~~
+
+The register skew (``make clock-report``) is 40.8 ps at SS, 41.6 ps at TT
+and 44.4 ps at FF against the plan's 30 ps. The insertion delay (292.2 ps at
+TT) and the SRAM lead meet the plan, and sign-off's own clock checks pass.
+The tree is of one Vt flavour and spreads alike at the three corners. Its
+latest registers sit behind long gated nets of pairs 4 and 5, whose routing
+moves them by up to 20 ps, and sizing the tree's cells after routing did not
+pull them in. Eight trials are recorded in the run record "Clock tree of one
+flavour", and the best figures are these.
+
+Cost of the tree
+~~~~~~~~~~~~~~~~
+
+Against release 1.0 the clock power rose from 3.2 to 5.2 mW at TT (587
+clock gates and copies in place of 165) and the hold buffers from 4,198 to
+5,111. The setup slack at SS fell from +108.6 to +62.3 ps, at the port path
+from ``dec_rd_ready``, whose register arrives early. The registers on port
+paths stay within 29.6 ps of the mean arrival (limit 30 ps).
+
+Raised revision
+~~~~~~~~~~~~~~~
+
+ECO round 1 at 909.0 ps read +41.7 ps of setup and +2.2 ps of hold in
+sign-off's own terms and touched no cell, so the raised database is the base
+database. The fast grade's round has since carried a change through to a
+signed-off database. Sign-off's ``frozen`` check then stops with
+"frozen.start is the final layout itself". The goal on the share of touched
+cells takes that check's counts and stops with "this run measured no figure
+cells_added". Both stand in ``signoff/pending`` as faults of the command
+(``tool:`` rows), and the round's own count (0 of 64,680) stands in for
+them. Every other check of the raised run passes, at 909.0 ps.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Each corner's constraints now count from the register that sign-off takes at
+that corner. The hand-off context has no driver ahead of the block's inputs,
+and there the decoder's write data still misses hold in the views by up to
+4.3 ps at FF and 0.1 ps at TT. Timed with the constraints' port driver, as
+sign-off times the block, those inputs keep at least +8.0 ps at FF. The
+integration notes therefore ask the chip for that much hold at those inputs
+(run record "Hand-off constraints at each corner").
+
+Mutants
+~~~~~~~
+
+Survivor 90 (the first prefetch return flag without its asynchronous reset)
+changes no port and no kit cell's pin in functional mode, so no bench of the
+flattened netlist can see it. The bench's own reset check finds it on the
+RTL (``make bench-cases``), from an all-ones start and in the four-state
+simulator, but not in Verilator from a zero start.
+
+DRC
+~~~
+
+Each draw reads 198 of the 990 windows. Three draws (the default, seeds 2
+and 3) read 335 distinct windows with no marker beyond the stock classes,
+and 655 windows were read by none (run record "DRC on two more draws of
+windows").
+
+IR drop of the banks
+~~~~~~~~~~~~~~~~~~~~
+
+The ``ir`` check gives each SRAM bank its Liberty power on the workload
+(2.98 mW) plus the 3 mW of the limits, about 6 mW in all, twice the
+specification's figure. The 7.36 mV are therefore on the safe side.
