@@ -288,6 +288,20 @@ tree-reading: $(FINAL_DIR)/ilb.gds
 	  { tail -n 20 $(TREE_DIR)/clock_power.log; exit 1; }
 	grep '^total' $(TREE_DIR)/clock_power.txt
 
+# Hold buffers off the scan links by the class of path that they repair, at
+# FF on the base's extraction, with the endpoints checked against sign-off's
+# hold slack where the base's sign-off run has them
+HOLD_DIR   = $(FINAL_DIR)/hold_classes
+HOLD_FACTS = $(SIGNOFF_BASE)/timing/func/FF/sta.tsv
+.PHONY: hold-classes
+hold-classes: $(FINAL_DIR)/ilb.gds
+	mkdir -p $(HOLD_DIR)
+	HOLD_CORNER=FF HOLD_DESIGN=$(FINAL_DIR)/ilb.def HOLD_SPEF=$(FINAL_DIR)/ilb.spef HOLD_SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DIR=$(HOLD_DIR) HOLD_SIGNOFF_FACTS=$(if $(wildcard $(HOLD_FACTS)),$(HOLD_FACTS),none) \
+	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/hold_classes.tcl > $(HOLD_DIR).log 2>&1 || \
+	  { tail -n 20 $(HOLD_DIR).log; exit 1; }
+	sed -n 1,40p $(HOLD_DIR)/hold_classes.txt
+
 # Hold buffers of the routed netlist, and those on scan links
 .PHONY: hold-buffers
 hold-buffers: $(FINAL_DIR)/ilb.gds

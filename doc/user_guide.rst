@@ -74,6 +74,16 @@ Command                    What it does
                            earliest and latest ones stage by stage
 ``make hold-buffers``      hold buffers of the routed netlist, and those on
                            scan links
+``make hold-classes``      each hold buffer off the scan links by the class
+                           of path that it repairs at FF, with the skew
+                           between launch and capture
+``make clock-power``       clock power at TT by part of the tree and by pair,
+                           from the base's sign-off power table
+``make gate-spread``       the span of each clock gate's registers
+``make tree-reading``      the tree after global routing: clock report at
+                           each corner and setup by path class on the
+                           estimate of the global routes, hold buffers, and
+                           clock power estimated with the workload's activity
 ``make path-classes``      worst setup slack at SS by path class, of the
                            three revisions
 ``make flow-vs-signoff``   the flow's timing beside sign-off's, endpoint by
@@ -87,13 +97,17 @@ Command                    What it does
 ``make eco-equiv``         equivalence of the raised netlist with the RTL
 ``make grade-reading``     the base's setup slack at 800.0 ps by path class,
                            with the endpoints under the ECO margin and the
-                           cells on their paths
+                           cells on their paths (``GRADE_PERIOD=909.0``: at
+                           the raised revision's period)
 ``make eco-grade``         the fast grade's timing ECO rounds
 ``make eco-grade-equiv``   equivalence of the fast grade's netlist with the
                            base netlist (``make equiv-base-case``: a netlist
                            with one inverter made a buffer is refused)
 ``make frozen-layout``     the fast grade's supply shapes below M8, macros
-                           and die area against the base DEF
+                           and die area against the base DEF (or any two
+                           DEFs, with ``FROZEN_BASE_DEF``,
+                           ``FROZEN_REVISION_DEF`` and
+                           ``FROZEN_SKIP_LAYERS``)
 ``make grade-cells``       the fast grade's SLVT share and hold buffers
 ``make slack-totals``      setup and hold WNS and TNS of each revision's
                            sign-off run, by mode and corner

@@ -57,34 +57,51 @@ Hold buffers
 
 ``scripts/hold_classes.tcl`` (``make hold-classes``) takes each of the 4,218
 hold buffers that are not on scan links, finds the worst hold path through it
-at FF on sign-off's FF extraction, and classes the path by its launch and
-capture. Its endpoint slacks equal sign-off's timing table at FF. Skew is the
-capture clock arrival less the launch arrival, and the zero-skew slack is the
-slack plus the skew less the delay of the path's hold buffers.
+at FF in ``func`` on sign-off's extraction, and classes the path by its
+launch and capture. Its endpoint slacks equal sign-off's timing table at FF
+(1,528 endpoints, largest difference 0.00 ps), and every path leaves exactly
+the 8 ps of hold uncertainty once the hold time, the capture arrival and the
+pessimism credit are taken out. The zero-skew slack is the slack plus the
+skew less the delay of the path's hold buffers. Skew is read two ways: the
+early capture arrival less the early launch arrival, and the skew that the
+hold check sees (late capture arrival less the pessimism credit less the
+early launch arrival), which adds the derate's early-late spread on the part
+of the two clock paths that they do not share.
 
-==============  =======  ============  ===========  =========  ============
-Class           Buffers  Needed for    Needed at    Not        Median skew
-                         the skew      zero skew    needed
-==============  =======  ============  ===========  =========  ============
-Inside a leaf   10       0             0            10         0.0
-Across leaves   1,022    818           0            204        29.1
-Across pairs    1,269    7             0            1,262      41.2
-SRAM read data  176      0             0            176        124.2
-Ports           1,739    630           74           1,035      6.0
-Unconstrained   2        .             .            .          .
-All             4,218    1,455         74           2,687
-==============  =======  ============  ===========  =========  ============
+==============  =======  ============  ============  ==========  =================
+Class           Buffers  For the skew  At zero skew  Not needed  Median check skew
+==============  =======  ============  ============  ==========  =================
+Inside a leaf   10       0 / 0         0 / 0         10          0.0
+Across leaves   1,022    197 / 818     621 / 0       204         29.1
+Across pairs    1,269    7 / 7         0 / 0         1,262       41.2
+SRAM read data  176      0 / 0         0 / 0         176         124.2
+Input ports     707      2 / 630       702 / 74      3           33.6
+Output ports    1,032    0 / 0         0 / 0         1,032       5.6
+No path         2
+All             4,218    206 / 1,455   1,323 / 74    2,687
+==============  =======  ============  ============  ==========  =================
 
-A buffer is needed for the skew when the path would meet the 2 ps margin at
-zero skew without it, and not needed when the path meets the margin without
-it at the present skew. Only 74 buffers would stay at zero skew. 1,455 are
-there because the capturing register is clocked later than the launching one,
-and 2,687 are no longer needed on the routed tree. Those were put in at the
+The two figures under "for the skew" and "at zero skew" are by early arrivals
+and by the skew that the check sees.
+
+A buffer is there for the skew when its path would meet the 2 ps margin
+without it at zero skew, and not needed when the path meets the margin
+without it at the present skew. By the skew that the check sees, 1,455
+buffers are there because the capturing register is clocked later than the
+launching one, and 74 would stay at zero skew. By early arrivals alone, 1,323
+would stay: most of them (621 across leaves, from ``u_dec_port.u_write_skid``
+to ``u_write_beat``, whose gated sub-trees share only the top two stages)
+pay for the derate's spread on unshared clock paths, about 25 ps, which a
+balanced tree keeps. The 702 at the input ports pay for the 31 ps between
+the early and late arrival at the port delays' reference register, which
+the check does not credit back.
+
+2,687 buffers are not needed on the routed tree. They were put in at the
 global route, where the flow inserted 3,790 of the 5,111 buffers (1,321 after
 the tree) against clock arrivals that routing then moved: the global routes
-of the gated clock nets ran with the signals and took detours. The buffers at
-the ports are the detector port's output paths, launched by six leaves of one
-gate.
+of the clock nets ran with the signals and took detours. This reading
+covers FF in ``func`` only; the shift mode and the other corners were not
+read.
 
 Latest and earliest registers
 -----------------------------

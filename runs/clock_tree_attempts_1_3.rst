@@ -53,20 +53,18 @@ Figures after global routing (skew and insertion in ps; power in mW,
 estimate; hold buffers of the tree and global-route stages; setup in ps at
 SS on the estimate, register to register and input to register):
 
-=======  ==================  =========  ===========  ======  =====  =====  ============
-Attempt  Skew SS / TT / FF   Latest TT  Lead TT/FF   Hold    Gates  Power  Setup r2r /
-                                                     buffers                input
-=======  ==================  =========  ===========  ======  =====  =====  ============
-1.2      30.9 / 29.8 / 35.2  277.1      82.5 / 69.4  5,111   597    5.69   72.0 / 103.0
-1        36.1 / 32.7 / 35.2  279.1      82.3 / 69.3  3,001   597    5.69   131.2 / 92.5
-2        49.7 / 47.9 / 48.2  338.2      82.5 / 70.5  3,333   165    4.43   103.9 / 122.4
-3        34.5 / 28.1 / 27.1  308.5      85.8 / 72.0  2,945   221    5.05   106.5 / 126.0
-4        54.8 / 50.4 / 49.9  374.5      90.3 / 76.4  3,807   221    4.42   113.7 / 107.9
-5        41.6 / 40.0 / 42.0  303.5      85.3 / 62.6  2,286   310    4.89   150.8 / 122.8
-6        39.3 / 35.1 / 33.1  325.6      83.4 / 68.8  2,558   310    4.92   122.9 / 123.7
-7        38.9 / 38.1 / 38.3  267.5      -79.8 /      6,620   310    n/a    112.8 / 108.1
-                                        -103.7
-=======  ==================  =========  ===========  ======  =====  =====  ============
+=======  ==================  =========  ==============  ============  =====  =====  =================
+Attempt  Skew SS / TT / FF   Latest TT  Lead TT / FF    Hold buffers  Gates  Power  Setup r2r / input
+=======  ==================  =========  ==============  ============  =====  =====  =================
+1.2      30.9 / 29.8 / 35.2  277.1      82.5 / 69.4     5,111         597    5.69   72.0 / 103.0
+1        36.1 / 32.7 / 35.2  279.1      82.3 / 69.3     3,001         597    5.69   131.2 / 92.5
+2        49.7 / 47.9 / 48.2  338.2      82.5 / 70.5     3,333         165    4.43   103.9 / 122.4
+3        34.5 / 28.1 / 27.1  308.5      85.8 / 72.0     2,945         221    5.05   106.5 / 126.0
+4        54.8 / 50.4 / 49.9  374.5      90.3 / 76.4     3,807         221    4.42   113.7 / 107.9
+5        41.6 / 40.0 / 42.0  303.5      85.3 / 62.6     2,286         310    4.89   150.8 / 122.8
+6        39.3 / 35.1 / 33.1  325.6      83.4 / 68.8     2,558         310    4.92   122.9 / 123.7
+7        38.9 / 38.1 / 38.3  267.5      -79.8 / -103.7  6,620         310    n/a    112.8 / 108.1
+=======  ==================  =========  ==============  ============  =====  =====  =================
 
 What each showed
 ----------------
