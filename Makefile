@@ -243,15 +243,17 @@ path-classes: $(FINAL_DIR)/ilb.gds eco eco-grade
 	exit $$status
 
 # Clock power of the routed base by part of the tree, from the power table
-# of the base's sign-off run
-SIGNOFF_BASE = build/signoff/ilb
+# of the base's sign-off run (SIGNOFF_BASE=build/signoff/ilb_fast: of the
+# fast grade's)
+SIGNOFF_BASE      ?= build/signoff/ilb
+CLOCK_POWER_REPORT = build/clock_power_$(notdir $(SIGNOFF_BASE))
 .PHONY: clock-power gate-spread tree-reading
 clock-power: $(FINAL_DIR)/ilb.gds
 	POWER_DESIGN=$(SIGNOFF_BASE)/layout/final.odb POWER_SPEF=$(SIGNOFF_BASE)/parasitics/TT.spef \
 	POWER_TABLE=$(SIGNOFF_BASE)/power/instances.tsv POWER_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	POWER_REPORT=$(FINAL_DIR)/clock_power.txt $(OPENROAD) -exit scripts/clock_power.tcl > $(FINAL_DIR)/clock_power.log 2>&1 || \
-	  { tail -n 20 $(FINAL_DIR)/clock_power.log; exit 1; }
-	cat $(FINAL_DIR)/clock_power.txt
+	POWER_REPORT=$(CLOCK_POWER_REPORT).txt $(OPENROAD) -exit scripts/clock_power.tcl > $(CLOCK_POWER_REPORT).log 2>&1 || \
+	  { tail -n 20 $(CLOCK_POWER_REPORT).log; exit 1; }
+	cat $(CLOCK_POWER_REPORT).txt
 
 # Span of each clock gate's registers in the routed base
 gate-spread: $(FINAL_DIR)/ilb.gds

@@ -89,8 +89,8 @@ from ``make model``.
      - Each pair's macros hang one buffer level above its registers on the
        pair's own branch, with a lead of at least 80 ps at TT and 60 ps at FF.
      - clock tree of the routed base (``make clock-report`` in the
-       clean-checkout run of a780393): least lead 99.7 ps at TT and 79.5 ps
-       at FF, and hold met at every corner in sign-off
+       clean-checkout run of aec5607, release 1.3): least lead 82.2 ps at
+       TT and 69.4 ps at FF, and hold met at every corner in sign-off
    * - R8
      - An 18 um channel with a 2 um halo leaves 14 um rows, and rows that
        narrow beside a macro get no taps. The left arm left a strip of

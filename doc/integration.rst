@@ -27,8 +27,8 @@ The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
 the mean clock arrival at the block's registers, and the detector and decoder
 must meet them outside the block. The arrivals at the registers of the
-routed base, from the clean-checkout run of e99e2fd (``make clock-report``),
-are these.
+routed base, from the clean-checkout run of release 1.3 (``make
+clock-report``), are these.
 
 .. list-table::
    :header-rows: 1
@@ -39,23 +39,23 @@ are these.
      - ``pclk``, earliest to latest
      - ``pclk``, mean
    * - SS
-     - 322.4 to 363.2 ps
-     - 339.1 ps
-     - 105.7 to 111.2 ps
-     - 107.6 ps
+     - 323.4 to 359.1 ps
+     - 337.6 ps
+     - 105.8 to 111.4 ps
+     - 107.8 ps
    * - TT
-     - 250.5 to 292.2 ps
-     - 265.8 ps
-     - 79.8 to 84.9 ps
+     - 249.0 to 286.3 ps
+     - 265.0 ps
+     - 79.8 to 85.1 ps
      - 81.8 ps
    * - FF
-     - 212.5 to 256.9 ps
-     - 227.3 ps
-     - 66.8 to 71.7 ps
+     - 208.9 to 249.4 ps
+     - 227.0 ps
+     - 66.8 to 71.9 ps
      - 68.8 ps
 
 The SRAM macros are clocked ahead of the registers of their pair, by at
-least 81.6 ps at TT and 68.9 ps at FF. The chip's tree sees only the
+least 82.2 ps at TT and 69.4 ps at FF. The chip's tree sees only the
 ``clk`` and ``pclk`` pins.
 
 Resets and reset sequencing
@@ -204,19 +204,19 @@ many points along it as the chip's bumps allow. The chip must not route its
 own signals on M8 or M9 over the block.
 
 The block's power at TT on the workload, with each SRAM at its Liberty view,
-is 61.9 mW: the clock tree (its buffers and clock gates, with the clock wires
-that they drive) 5.2 mW, the other logic and the flops 3.0 mW, and the 18
+is 62.0 mW: the clock tree (its buffers and clock gates, with the clock wires
+that they drive) 5.3 mW, the other logic and the flops 3.0 mW, and the 18
 SRAMs 53.7 mW (2.98 mW each). Plan the chip's supply with these figures.
 
 The block is held to a static IR drop of 3% per rail, measured from its own
 M9 pins at TT. For that case the specification's limits add 3 mW to each
-SRAM macro, so sign-off takes 115.9 mW for the routed base, of which the
-SRAMs 107.7 mW, and measures a drop of 1.05% (7.36 mV) inside the block. In
+SRAM macro, so sign-off takes 116.0 mW for the routed base, of which the
+SRAMs 107.7 mW, and measures a drop of 1.07% (7.51 mV) inside the block. In
 a hierarchy the limit is shared out between the levels, because their drops
 add. The block's grid was designed for half of the limit, so the chip's drop
 down to the block's pins must stay under 1.95% (13.6 mV). The power and drop
-figures come from the clean-checkout run of e99e2fd and are estimates,
-because the SRAM's Liberty has a typical view only.
+figures come from the clean-checkout run of release 1.3 (aec5607) and are
+estimates, because the SRAM's Liberty has a typical view only.
 
 Views
 -----
@@ -312,12 +312,11 @@ with the hand-off SDC's 5% derates they agree with the routed block within
 34 ps better than the block (run record "Hand-off views against the routed
 block").
 
-``make handoff`` and ``make views-compare`` at commit f82489b on the base
-database (rebuilt at bd42cda, the same layout as the deciding run of
-6aa0280) gave these references and port slacks. The registers are the ones
-that sign-off's own sessions took on that database (``signoff run`` with
-``--only sdc``). Each slack is the worst of any port, in the block and in the
-view, in ps.
+``make handoff`` and ``make views-compare`` on the deciding build of release
+1.3 (the clean checkout of aec5607) gave these references and port slacks
+for the base. The registers are the ones nearest each corner's mean arrival,
+as sign-off takes them. Each slack is the worst of any port, in the block
+and in the view, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -328,39 +327,54 @@ view, in ps.
      - Setup, block and view
      - Hold, block and view
    * - SS
-     - ``g_pair[3].u_pair.u_extrinsic_queue.g_entry[1].u_entry.q[74]$_DFF_P_/CLK``
-     - ``u_apb_regs.u_counters.q[68]$_SDFF_PP0_/CLK``
-     - 76.8, 76.8 (``dec_rd_ready``)
-     - 1.9, 1.8 (``scan_in[3]``)
+     - ``g_pair[0].u_pair.u_llr_queue.g_entry[2].u_entry.q[66]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_counters.q[3]$_SDFF_PP0_/CLK``
+     - 84.9, 84.9 (``dec_rd_ready``)
+     - 4.9, 4.8 (``scan_in[3]``)
    * - TT
-     - ``u_dec_port.u_write_skid.g_entry[0].u_entry.q[157]$_DFF_P_/CLK``
-     - ``u_apb_regs.irq_enable[1]$_SDFFE_PP0P_/CLK``
-     - 196.1, 196.1 (``dec_rd_ready``)
-     - 0.1, -0.1 (``dec_wr_data[57]``)
+     - ``u_dec_port.g_fifo[1].u_entry.q[130]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_counters.q[55]$_SDFF_PP0_/CLK``
+     - 200.5, 200.5 (``dec_rd_ready``)
+     - 9.3, 9.3 (``apb_pwdata[0]``)
    * - FF
-     - ``u_dec_port.request_valid[1]$_SDFF_PP0_/CLK``
-     - ``u_apb_regs.u_counters.q[62]$_SDFF_PP0_/CLK``
-     - 259.0, 259.0 (``dec_rd_ready``)
-     - -4.3, -4.3 (``dec_wr_data[57]``)
+     - ``g_pair[5].u_pair.u_read_register.q[50]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_counters.q[4]$_SDFF_PP0_/CLK``
+     - 258.4, 258.4 (``dec_rd_ready``)
+     - 4.5, 4.6 (``apb_pwdata[0]``)
 
-At FF ``dec_wr_data[164]`` misses hold too, by 1.1 ps in both, and no other
-port has negative slack at any corner. The raised database of the same date,
-which its ECO round left as the base layout, gave the same references and
-hold slacks, with the worst setup slack at 57.9, 177.2 and 240.1 ps. The
-hold figures have no driver ahead of the inputs and the data changing at the
-mean clock arrival, and Known limits below gives what the chip must add.
-The fast grade's views, from its own database at 800.0 ps, read the worst
-port setup slack at 30.3, 137.8 and 192.9 ps at SS, TT and FF
-(``dec_rd_ready``), and the decoder inputs' hold at +5.3, +0.6 and -4.5 ps
-(``dec_wr_data[57]``; ``dec_wr_data[164]`` also misses at FF), views and
-block within 0.2 ps. Its references at TT and FF are other registers than
-the base's, since the round swapped two registers to SLVT and moved the
-mean arrival by under 0.05 ps, enough to make another register the nearest.
-The comparison prints every port's slack at each corner, block beside view,
-and keeps them in ``ports.tsv`` in its folder. Its sessions have no driver
-ahead of ``clk`` either, so the mean arrival at the registers reads 328.2 ps
-at SS, 258.9 ps at TT and 222.5 ps at FF from the pin, 5 to 11 ps sooner
-than under Clocks above, where the constraints' port driver is counted.
+No port has negative hold in the block or in the views of any revision at
+any corner. The hold figures have no driver ahead of the inputs and the
+data changing at the mean clock arrival, so the chip needs no hold of its
+own at the block's inputs beyond what its driver gives. The worst hold by
+group of ports, block and view, in ps:
+
+=========================  =====  =============  =============  =============
+Ports                      Count  SS             TT             FF
+=========================  =====  =============  =============  =============
+APB inputs                 17     8.9, 8.8       9.3, 9.3       4.5, 4.6
+Decoder inputs             263    20.3, 20.2     14.9, 14.9     8.1, 8.1
+Detector inputs            36     37.3, 37.3     25.0, 25.0     13.4, 13.5
+Scan inputs                8      4.9, 4.8       11.1, 11.2     8.2, 8.3
+Decoder outputs            281    119.3, 119.2   80.6, 80.3     57.5, 57.5
+Detector outputs           36     117.7, 117.5   80.1, 80.0     57.9, 57.8
+Scan outputs               8      110.6, 110.5   75.0, 75.0     55.1, 55.1
+APB and status outputs     35     89.0, 89.1     60.7, 60.7     44.0, 44.0
+=========================  =====  =============  =============  =============
+
+The raised database, which its ECO round left as the base layout, gave the
+same references and hold slacks, with the worst setup slack at 66.0, 181.6
+and 239.5 ps. The fast grade's views, from its own database at 800.0 ps,
+read the worst port setup slack at 19.3, 129.3 and 184.4 ps at SS, TT and FF
+(``dec_rd_ready``) and the worst hold at 3.4 ps at SS (``scan_in[3]``), 9.3
+and 4.5 ps, views and block within 0.2 ps. Its references at SS and FF are
+other registers than the base's, since the round swapped one register to
+SLVT and moved the mean arrival by under 0.01 ps, enough to make another
+register the nearest. The comparison prints every port's slack at each
+corner, block beside view, and keeps them in ``ports.tsv`` in its folder.
+Its sessions have no driver ahead of ``clk`` either, so the mean arrival at
+the registers reads 326.7 ps at SS, 258.1 ps at TT and 222.1 ps at FF from
+the pin, 5 to 11 ps sooner than under Clocks above, where the constraints'
+port driver is counted.
 
 The hand-off SDC counts its port delays from clock pins of registers inside
 the block (``-reference_pin``), which a chip-level SDC cannot name. At the
@@ -398,8 +412,8 @@ The raised revision and the fast grade are timing ECOs on the base database.
 Their ports, pins, outline, clock tree and power grid are frozen, so every
 revision fits the same place in the chip. In the release the raised
 revision's ECO round touched no cell, so its database is the base layout with
-the core clock constrained at 909.0 ps. The fast grade's round swapped 16
-cells to faster ones (0.031% of the placed cells). Take each revision's views
+the core clock constrained at 909.0 ps. The fast grade's round swapped 9
+cells to faster ones (0.018% of the placed cells). Take each revision's views
 from its own ``make handoff HANDOFF_REVISION=...``.
 
 .. list-table::
@@ -409,31 +423,31 @@ from its own ``make handoff HANDOFF_REVISION=...``.
      - base
      - fast
    * - Setup WNS at SS, ``func``
-     - +62.3 ps
-     - +9.9 ps
+     - +70.4 ps
+     - +4.8 ps
    * - Hold WNS at SS, TT, FF
-     - +14.5, +7.4, +2.1 ps
-     - +14.5, +7.4, +2.1 ps
+     - +22.4, +13.3, +5.9 ps
+     - +22.4, +13.3, +5.9 ps
    * - Placed cells, cell area
-     - 50,834, 9,030.3 um2
-     - 50,834, 9,030.3 um2
+     - 49,246, 8,895.7 um2
+     - 49,246, 8,895.7 um2
    * - SLVT share
-     - 3.72%
-     - 3.75%
+     - 3.86%
+     - 3.88%
    * - Hold buffers
-     - 5,111
-     - 5,111
+     - 3,543
+     - 3,543
    * - Power at TT on the workload, SRAMs at their Liberty view
-     - 61.9 mW (clock tree 5.2, other logic 3.0, SRAMs 53.7)
-     - 72.5 mW (clock tree 6.1, other logic 3.6, SRAMs 62.9)
+     - 62.0 mW (clock tree 5.3, other logic 3.0, SRAMs 53.7)
+     - 72.6 mW (clock tree 6.2, other logic 3.5, SRAMs 62.9)
    * - Sign-off's power (3 mW a macro added for the drop)
-     - 115.9 mW
-     - 126.5 mW
+     - 116.0 mW
+     - 126.6 mW
    * - Static IR drop at TT
-     - 1.05% (7.36 mV)
-     - 1.14% (7.98 mV)
+     - 1.07% (7.51 mV)
+     - 1.26% (8.79 mV)
 
-The figures come from the clean-checkout run of 6aa0280. The power and drop
+The figures come from the clean-checkout run of aec5607. The power and drop
 figures are estimates, because the SRAM's Liberty has a typical view only,
 and each is taken on the workload at the revision's own clock.
 
@@ -444,25 +458,15 @@ Known limits
   every corner. Every figure that rests on it is an estimate: the setup
   slack of paths into and out of the SRAMs, the hold at their inputs, and
   the SRAMs' share of the power and IR drop. The worst setup slack at SS of
-  the SRAM read path (R2 to R3) is 301.3 ps and that of the SRAM inputs
-  143.2 ps in the base revision, so a compiled memory's slow view may be
+  the SRAM read path (R2 to R3) is 303.8 ps and that of the SRAM inputs
+  160.2 ps in the base revision, so a compiled memory's slow view may be
   that much slower before the block misses its clock.
 - DRC was read with the kit's deck on 198 of 990 of the die's windows, and
   judged only for the classes beyond a stock block's.
 - The kit has no antenna rules, so no antenna check was made. Nets that
   cross into the SRAM abstract have no antenna values either.
-- With no driver ahead of the block's inputs and the data changing at the
-  mean clock arrival, the decoder's write data misses hold in the views by
-  up to 4.3 ps at FF and 0.1 ps at TT in the base and raised revisions, and
-  by up to 4.5 ps at FF in the fast grade (see Views). Hold the decoder's
-  inputs at the block's pins for at least 4.5 ps after the mean clock
-  arrival at its registers at FF, and 0.1 ps at TT, with the chip's own
-  driver counted, or time them against the views' hold arcs with the chip's
-  own clock arrivals. Timed in the same flat sessions with the constraints'
-  port driver (``BUFx4_ASAP7_75t_R``) put back, as sign-off times the block,
-  the decoder's inputs keep at least 8.0 ps of hold at FF.
 - The clock tree misses the plan's register skew of 30 ps at every corner
-  (40.8 ps at SS, 41.6 ps at TT, 44.4 ps at FF) and meets its insertion
+  (35.7 ps at SS, 37.3 ps at TT, 40.4 ps at FF) and meets its insertion
   delay at TT (see Clocks above). Sign-off's own clock checks pass, with the
-  registers on port paths within 29.6 ps of the mean arrival.
+  registers on port paths within 22.4 ps of the mean arrival.
 

@@ -1,6 +1,156 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of the interleave buffer is the commit that adds this section. Its layouts and
+every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
+run in a clean checkout of commit aec5607, with an empty ``build/`` and an
+empty ``HOME``, and from the release run on the same build. The commits from
+aec5607 to the release add documents, run records, the routed picture and
+reading scripts, and renew the recorded figures. None of them changes the
+RTL, the constraints or the flow that builds the layouts.
+
+What changed
+~~~~~~~~~~~~
+
+- A new base layout. The RTL, the testbench, the constraints, the
+  synthesized and scan netlists, the outline, the macros, the pins and the
+  power grid are release 1.2's: the deciding run rebuilt the synthesized
+  netlist, the floorplan database and the placed database byte for byte,
+  and ``make frozen-layout`` found the 154,333 supply shapes on all 15
+  layers, the 18 macros and the die area of the new base equal to 1.2's.
+- The clock nets are routed ahead of the signals, each at most 5% over a
+  spanning tree of its pins, and the 46 nets of 100 um or more on M6 and M7.
+  A reading of release 1.2 (run record "Clock tree and hold reading of
+  release 1.2") found 2,687 of its 4,218 hold buffers off the scan links
+  unneeded on the routed tree, put in at the global route against clock
+  arrivals that routing then moved. With the rule, the global route's repair
+  put in 1,680 hold buffers in place of 3,790, the routed register skew fell
+  from 40.8 / 41.6 / 44.4 to 35.7 / 37.3 / 40.4 ps at SS / TT / FF, and the
+  latest register at TT from 292.2 to 286.3 ps.
+- The leakage recovery's slack floor rose from 40 to 65 ps, so that the
+  base's worst setup slack at SS (+70.4 ps) stays above release 1.2's
+  (+62.3 ps).
+- Six other attempts at the tree (copies of clock gates only where their
+  registers spread, pair branches amid their loads, the builder's skew
+  limit, a delay behind each pair's root, the SRAM driver at its tap) were
+  judged after global routing and not routed: each saved clock power by the
+  estimate but lost the insertion delay or the SRAM lead (run record "Clock
+  tree attempts for release 1.3").
+- The raised revision's round counts the placed cells as sign-off does,
+  without taps, decaps and SRAMs (0 of 49,246, where 1.2 reported 0 of
+  64,680).
+- New readings: ``make clock-power`` (clock power by part of the tree and
+  by pair), ``make hold-classes`` (hold buffers by the path that they
+  repair), ``make gate-spread`` and ``make tree-reading`` (the tree after
+  global routing).
+- The README is short, and the targets list and the explanations of the
+  open items are in the user guide.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Base and fast grade against release 1.2, from the deciding runs of both
+releases (power at TT on the workload at each revision's clock, estimates
+since the SRAM has a typical view only; slack at SS in ps):
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              1.2 base        1.3 base        1.2 fast        1.3 fast
+==================================  ==============  ==============  ==============  ==============
+Clock tree power                    5.2 mW          5.3 mW          6.1 mW          6.2 mW
+Other logic and flops               3.0 mW          3.0 mW          3.6 mW          3.5 mW
+SRAMs at their Liberty view         53.7 mW         53.7 mW         62.9 mW         62.9 mW
+Total, SRAMs at Liberty             61.9 mW         62.0 mW         72.5 mW         72.6 mW
+Sign-off's power (3 mW a macro      115.9 mW        116.0 mW        126.5 mW        126.6 mW
+added)
+Hold buffers, scan links / other    893 / 4,218     1,059 / 2,484   893 / 4,218     1,059 / 2,484
+Placed cells                        50,834          49,246          50,834          49,246
+Cell area                           9,030.3 um2     8,895.7 um2     9,030.3 um2     8,895.7 um2
+SLVT share                          3.72%           3.86%           3.75%           3.88%
+Setup, register to register         +123.8          +143.8          +9.9            +7.4
+Setup, into the SRAMs               +143.2          +160.2          +12.0           +16.9
+Setup, out of the SRAMs             +301.3          +303.8          +158.0          +160.5
+Setup, input port to register       +62.3           +70.4           +18.0           +4.8
+Setup, register to output port      +160.4          +199.6          +74.1           +114.8
+Setup, clock gate enables           +70.1           +73.8           +15.8           +7.2
+Hold at SS / TT / FF, both modes    +14.5 / +7.4 /  +22.4 / +13.3   +14.5 / +7.4 /  +22.4 / +13.3
+                                    +2.1            / +5.9          +2.1            / +5.9
+Register skew SS / TT / FF          40.8 / 41.6 /   35.7 / 37.3 /   as the base     as the base
+                                    44.4 ps         40.4 ps
+Registers at SS                     322.4 to 363.2  323.4 to 359.1  as the base     as the base
+Registers at TT (insertion)         250.5 to 292.2  249.0 to 286.3  as the base     as the base
+Registers at FF                     212.5 to 256.9  208.9 to 249.4  as the base     as the base
+Least SRAM lead SS / TT / FF        106.5 / 81.6 /  106.5 / 82.2 /  as the base     as the base
+                                    68.9 ps         69.4 ps
+Wire length                         909.0 mm        908.1 mm        909.0 mm        908.1 mm
+Static IR drop at TT                1.05%           1.07%           1.14%           1.26%
+                                    (7.36 mV)       (7.51 mV)       (7.98 mV)       (8.79 mV)
+==================================  ==============  ==============  ==============  ==============
+
+The clock power split by part of the tree (``make clock-power``) reads
+5.27 mW in 1.3 against 5.18 mW in 1.2: the buffers above the gates 1.65 and
+1.62 mW, the gates and their copies 0.66 and 0.64 mW, the clock wires 1.06
+and 1.07 mW and the clock pins 1.81 and 1.75 mW. The tree of 1.3 is 1.2's
+structure, so its clock power stays, and the aim of 3.2 mW is missed.
+
+
+Verdicts of 1.3
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+     - Run
+   * - base
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+       aec5607
+   * - raised
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF OPEN``, 27 checks passed; open on ``frozen`` and the goal on
+       touched cells, both ``tool:`` rows, tried again with the same messages
+     - the same run
+   * - fast
+     - 800.0 ps (1.25 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 and the
+       goals on the period and on the touched share (0.018%) judged
+     - the same run
+   * - base, release bars
+     - 943.3 ps
+     - ``SIGNOFF PASS``, 29 checks passed; the ``record`` check 23 of 23
+     - ``signoff run signoff/ilb.toml --release`` on the same build
+
+The release run counts coverage and mutants by the design's own bench
+alone (lines and branches 100%, mutants 29 of 30 and 19 of 20, the
+survivors 7 and 90 as before) and ran beside the raised revision's sign-off
+on the same build. The project's own checks of the same run all passed but
+the clock report. The hand-off views of the three revisions, written on the
+same build, passed their comparison with the block, and no port has
+negative hold in any of them (run record "Sign-off of release 1.3").
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner (35.7, 37.3 and
+  40.4 ps at SS, TT and FF). The item stands in ``signoff/pending``.
+- The clock power stays at 5.3 mW at TT against the aim of release 1.0's
+  3.2 mW, since the trees with fewer copies of the clock gates lost the
+  insertion delay or the SRAM lead.
+- The raised revision's ECO round touched no cell again, so the two items
+  of sign-off's ``frozen`` check stand in ``signoff/pending`` as faults of
+  the command.
+- The items open at 1.2 that 1.3 did not change remain: survivor 90 of the
+  mutants, the SRAM's typical-only view, and the 655 DRC windows that no
+  draw has read. The decoder inputs' hold in the hand-off context, open at
+  1.2, is met: no port has negative hold in the views of any revision at any
+  corner.
+
 Release 1.2
 -----------
 

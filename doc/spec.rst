@@ -852,13 +852,19 @@ The tree is then evened out by cell size alone, on late arrivals at SS: a
 branch whose registers all arrive before the skew window gets a smaller
 cell, the drivers of the latest registers get larger ones, and a step that
 gains nothing is taken back. Before routing, a branch a buffer or more
-early gets a buffer at its input. The routed base reads 40.8 ps of register
-skew at SS, 41.7 ps at TT and 44.4 ps at FF, with the latest register at
-292.2 ps at TT, and the SRAMs lead their pair's registers by at least
-81.6 ps at TT and 68.9 ps at FF. The skew misses the plan's 30 ps at every
-corner. The latest registers are write-queue entries of pairs 4 and 5,
-whose branches run through long gated nets, and routing adds 13 to 30 ps to
-such nets over the estimate where the clock wires detour.
+early gets a buffer at its input.
+
+The clock nets are routed ahead of the signals, each at most 5% longer than
+a spanning tree of its pins, and the nets of 100 um or more (46 of 1,187) on
+M6 and M7. Routed with the signals, the long gated nets detoured, and the
+global route's hold repair then padded paths against clock arrivals that
+detailed routing moved. The routed base reads 35.7 ps of register skew at
+SS, 37.3 ps at TT and 40.4 ps at FF, with the latest register at 286.3 ps
+at TT, and the SRAMs lead their pair's registers by at least 82.2 ps at TT
+and 69.4 ps at FF. The skew misses the plan's 30 ps at every corner. The
+latest registers sit behind the widest gates of pairs 4 and 5, queue entries
+whose registers follow the SRAM's write data pins over 150 to 195 um, which
+only the builder's copies of the gate reach without a buffer level.
 
 Scan chains
 -----------
@@ -940,8 +946,8 @@ raised clock takes 34.3 ps from every path.
 The limit is (period x share - 28.3 ps) / 1.05. R3 to R4 has the least room,
 239 ps in the raised revision.
 
-The routed base of release 1.1 (``make path-classes`` in the clean-checkout
-run of e99e2fd) has this much setup slack at SS in each class. The SRAM's figures rest on its typical view
+The routed base of release 1.3 (``make path-classes`` in the clean-checkout
+run of aec5607) has this much setup slack at SS in each class. The SRAM's figures rest on its typical view
 with a 10% derate, so they are estimates: a compiled memory whose slow view
 is slower than the abstract by less than its class's slack keeps the block
 closed.
@@ -953,20 +959,20 @@ closed.
      - At 943.3 ps
      - At 909.0 ps
    * - Register to register
-     - 123.8 ps
-     - 89.5 ps
+     - 143.8 ps
+     - 109.5 ps
    * - Into the SRAMs (R1 to R2, write data)
-     - 143.2 ps
-     - 108.9 ps
+     - 160.2 ps
+     - 125.9 ps
    * - Out of the SRAMs (R2 to R3)
-     - 301.3 ps
-     - 267.0 ps
+     - 303.8 ps
+     - 269.5 ps
    * - Input port to register
-     - 62.3 ps
-     - 43.5 ps
+     - 70.4 ps
+     - 51.5 ps
    * - Register to output port
-     - 160.4 ps
-     - 139.8 ps
+     - 199.6 ps
+     - 179.0 ps
 
 The port budgets below are the delays outside the block, counted from the mean
 clock arrival.
@@ -996,8 +1002,9 @@ Leakage recovery
 
 The base revision is closed with ordinary repair margins. Cells with spare
 slack are then swapped to a slower Vt to recover idle leakage, but a swap never
-takes a path below 40 ps of setup slack, because the raised clock will take
-34.3 ps from it. The base ends with at most 20% SLVT cells, so that the ECO can
+takes a path below 65 ps of setup slack. The raised clock will take 34.3 ps
+from every path, and the floor keeps the base's worst slack at SS above that
+of release 1.2 (62.3 ps). The base ends with at most 20% SLVT cells, so that the ECO can
 still swap cells up within the cap of 25%, which holds in both revisions.
 Recovery down to the repair margin would leave every recovered path short at
 909.0 ps, and mending the 256 lane bits alone would take 770 to 1,000

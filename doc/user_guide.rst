@@ -135,20 +135,23 @@ Folder             Contents
 ``runs/``          run table and a record of each run that decided something
 =================  ===========================================================
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is commit 5b49d56. Its layouts and every figure of the README
-come from one ``make signoff`` run in a clean checkout of commit 6aa0280,
+Release 1.3 is the commit that adds this section. Its layouts and every figure of the README
+come from one ``make signoff`` run in a clean checkout of commit aec5607,
 followed by the release run (``signoff run signoff/ilb.toml --release``) on
-the same build. The commits from 6aa0280 to 5b49d56 add documents, run
-records and the hand-off scripts, and renew ``runs/signoff.csv``. None of
-them changes the RTL, the constraints or the flow that builds the layouts.
+the same build. The commits from aec5607 to the release add documents, run
+records, the routed picture and reading scripts, and renew
+``runs/signoff.csv``. None of them changes the RTL, the constraints or the
+flow that builds the layouts.
 
-Release 1.2 adds the fast grade at 1.25 GHz (800.0 ps). It is reached by a
-timing ECO round on the base database, which is release 1.1's layout byte
-for byte. Release 1.1 is commit 9905952 (figures from e99e2fd) and release
-1.0 is commit bc30a21 (figures from a780393). The release notes ("Release
+Release 1.3 has a new base layout, built from release 1.2's synthesized
+netlist and placed database (the same bytes). Its clock nets are routed
+ahead of the signals, on M6 and M7 where they are long, and the two
+revisions are ECO rounds on it again. Release 1.2 is commit 5b49d56 (figures
+from 6aa0280), release 1.1 commit 9905952 (figures from e99e2fd) and release
+1.0 commit bc30a21 (figures from a780393). The release notes ("Release
 notes") give what changed and why.
 
 Sign-off status
@@ -177,10 +180,10 @@ Margin of the SRAM paths
 
 The SRAM's setup and the macro's clock-to-output come from its typical view
 with a 10% derate. At SS the worst setup slack of the SRAM read path (R2 to
-R3) is +301.3 ps in the base revision, +267.0 ps in the raised one and
-+158.0 ps in the fast grade. That of the SRAM inputs is +143.2, +108.9 and
-+12.0 ps (``make path-classes``). Those slacks bound how much slower a
-compiled memory's slow view may be.
+R3) is +303.8 ps in the base revision, +269.5 ps in the raised one
+and +160.5 ps in the fast grade. That of the SRAM inputs is +160.2,
++125.9 and +16.9 ps (``make path-classes``). Those slacks
+bound how much slower a compiled memory's slow view may be.
 
 The project's own checks
 ------------------------
@@ -201,7 +204,7 @@ Each is seen to fail on a bad case in ``tests/cases/``. ``make signoff``
 runs the first six after the command, then
 ``scripts/compare_frozen_layout.py`` on the fast grade, with the equivalence
 of the three routed netlists last. In the ``make signoff`` run of release
-1.2 all of them passed but the clock report.
+1.3 all of them passed but the clock report.
 
 The bench's own checks are bound into the design (``tb/ilb_tb_checks.sv``:
 synchronizer outputs, reset values, queue peaks) and run in ``make bench``.
@@ -220,47 +223,41 @@ project's own checks that miss.
 Clock tree
 ~~~~~~~~~~
 
-The register skew (``make clock-report``) is 40.8 ps at SS, 41.6 ps at TT
-and 44.4 ps at FF against the plan's 30 ps. The insertion delay (292.2 ps at
+The register skew (``make clock-report``) is 35.7 ps at SS, 37.3 ps at TT
+and 40.4 ps at FF against the plan's 30 ps. The insertion delay (286.3 ps at
 TT) and the SRAM lead meet the plan, and sign-off's own clock checks pass.
-The tree is of one Vt flavour and spreads alike at the three corners. Its
-latest registers sit behind long gated nets of pairs 4 and 5, whose routing
-moves them by up to 20 ps, and sizing the tree's cells after routing did not
-pull them in. Eight trials are recorded in the run record "Clock tree of one
-flavour", and the best figures are these.
+The tree is of one Vt flavour and spreads alike at the three corners.
+Routing the clock nets ahead of the signals took 4 to 5 ps off release 1.2's
+skew. The latest registers sit behind the widest gates of pairs 4 and 5,
+queue entries whose registers span 150 to 195 um, which only the builder's
+copies of the gate reach without a buffer level. Seven attempts for release
+1.3 are recorded in the run record "Clock tree attempts for release 1.3",
+and eight earlier trials in "Clock tree of one flavour".
 
-Cost of the tree
-~~~~~~~~~~~~~~~~
+Clock power
+~~~~~~~~~~~
 
-Against release 1.0 the clock power rose from 3.2 to 5.2 mW at TT (587
-clock gates and copies in place of 165) and the hold buffers from 4,198 to
-5,111. The setup slack at SS fell from +108.6 to +62.3 ps, at the port path
-from ``dec_rd_ready``, whose register arrives early. The registers on port
-paths stay within 29.6 ps of the mean arrival (limit 30 ps).
+The tree costs 5.3 mW at TT (``make clock-power``), against 3.2 mW in
+release 1.0. Everything above the clock gates runs at the full clock rate,
+and the 432 copies of the gates, their clock inputs and the buffers that
+feed them took the 2.0 mW that release 1.1 added (run record "Clock tree
+and hold reading of release 1.2"). Trees with fewer copies saved 0.6 to
+1.3 mW by the estimate, but each lost the insertion delay or the SRAM lead.
+The hold buffers, which release 1.1 had raised from 4,198 to 5,111, are now
+3,543. The registers on port paths stay within 22.4 ps of the mean arrival.
 
 Raised revision
 ~~~~~~~~~~~~~~~
 
-ECO round 1 at 909.0 ps read +41.7 ps of setup and +2.2 ps of hold in
-sign-off's own terms and touched no cell, so the raised database is the base
-database. The fast grade's round has since carried a change through to a
-signed-off database. Sign-off's ``frozen`` check then stops with
-"frozen.start is the final layout itself". The goal on the share of touched
-cells takes that check's counts and stops with "this run measured no figure
-cells_added". Both stand in ``signoff/pending`` as faults of the command
-(``tool:`` rows), and the round's own count (0 of 64,680) stands in for
-them. Every other check of the raised run passes, at 909.0 ps.
-
-Hand-off constraints
-~~~~~~~~~~~~~~~~~~~~
-
-Each corner's constraints now count from the register that sign-off takes at
-that corner. The hand-off context has no driver ahead of the block's inputs,
-and there the decoder's write data still misses hold in the views by up to
-4.3 ps at FF and 0.1 ps at TT. Timed with the constraints' port driver, as
-sign-off times the block, those inputs keep at least +8.0 ps at FF. The
-integration notes therefore ask the chip for that much hold at those inputs
-(run record "Hand-off constraints at each corner").
+ECO round 1 at 909.0 ps read +50.9 ps of setup and +5.9 ps of hold and
+touched none of the 49,246 placed cells, so the raised database is the base
+database. The fast grade's round carries a change through to a signed-off
+database. Sign-off's ``frozen`` check then stops with "frozen.start is the
+final layout itself". The goal on the share of touched cells takes that
+check's counts and stops with "this run measured no figure cells_added".
+Both stand in ``signoff/pending`` as faults of the command (``tool:``
+rows), and the round's own count stands in for them. Every other check of
+the raised run passes, at 909.0 ps.
 
 Mutants
 ~~~~~~~

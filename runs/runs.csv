@@ -47,3 +47,14 @@ signoff_release_1_2_base,3,signoff,62.3,0.0,2.1,,0,9030.3
 signoff_release_1_2_raised,3,signoff,43.5,0.0,2.1,,0,9030.3
 eco_grade_1_2_round1,3,eco,9.9,0.0,2.2,,0,9030.3
 signoff_release_1_2_fast,3,signoff,9.9,0.0,2.1,,0,9030.3
+tree_1_3_attempt1,3,grt,59.3,0.0,7.7,68,,
+tree_1_3_attempt2,3,grt,116.4,0.0,7.3,68,,
+tree_1_3_attempt3,3,grt,99.0,0.0,7.6,23,,
+tree_1_3_attempt4,3,grt,96.6,0.0,7.2,62,,
+tree_1_3_attempt5,3,grt,106.9,0.0,8.3,50,,
+tree_1_3_attempt6,3,grt,114.0,0.0,8.3,55,,
+tree_1_3_attempt7,3,grt,77.2,0.0,6.4,48,,
+signoff_release_1_3_base,3,signoff,70.4,0.0,5.9,,0,8895.7
+signoff_release_1_3_raised,3,signoff,51.5,0.0,5.9,,0,8895.7
+eco_raised_1_3_round1,3,eco,50.9,0.0,5.9,,0,8895.7
+eco_grade_1_3_round1,3,eco,5.4,0.0,5.9,,0,

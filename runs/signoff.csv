@@ -7,19 +7,19 @@ ilb,bench_queue_peak_ext,1
 ilb,bench_queue_peak_llr,1
 ilb,bench_steady_end_ns,113392
 ilb,bench_steady_start_ns,67
-ilb,cell_area_um2,9030.34
+ilb,cell_area_um2,8895.71
 ilb,core_area_um2,95820.1
 ilb,die_area_um2,97163.2
 ilb,excepted_endpoints,30996
 ilb,exceptions,17
-ilb,hold_slack_ns,0.002145
+ilb,hold_slack_ns,0.005926
 ilb,max_delays_ns,15.9433
 ilb,period_ns,0.9433
-ilb,power_mw,115.907
-ilb,setup_slack_ns,0.062328
+ilb,power_mw,115.971
+ilb,setup_slack_ns,0.070403
 ilb,synth_cells,39238
 ilb,timed_endpoints,79152
-ilb,wire_length_um,908993
+ilb,wire_length_um,908095
 ilb_fast,bench_cycles,120512
 ilb_fast,bench_dec_read_cycles,144
 ilb_fast,bench_det_pass_cycles,9216
@@ -28,20 +28,20 @@ ilb_fast,bench_queue_peak_ext,1
 ilb_fast,bench_queue_peak_llr,1
 ilb_fast,bench_steady_end_ns,113392
 ilb_fast,bench_steady_start_ns,67
-ilb_fast,cell_area_um2,9030.33
+ilb_fast,cell_area_um2,8895.71
 ilb_fast,core_area_um2,95820.1
 ilb_fast,die_area_um2,97163.2
-ilb_fast,eco_touched_pct,0.031475
+ilb_fast,eco_touched_pct,0.0182756
 ilb_fast,excepted_endpoints,30996
 ilb_fast,exceptions,17
-ilb_fast,hold_slack_ns,0.002145
+ilb_fast,hold_slack_ns,0.005926
 ilb_fast,max_delays_ns,15.8
 ilb_fast,period_ns,0.8
-ilb_fast,power_mw,126.536
-ilb_fast,setup_slack_ns,0.009942
+ilb_fast,power_mw,126.609
+ilb_fast,setup_slack_ns,0.004784
 ilb_fast,synth_cells,39238
 ilb_fast,timed_endpoints,79152
-ilb_fast,wire_length_um,908984
+ilb_fast,wire_length_um,908098
 ilb_raised,bench_cycles,120512
 ilb_raised,bench_dec_read_cycles,144
 ilb_raised,bench_det_pass_cycles,9216
@@ -50,16 +50,16 @@ ilb_raised,bench_queue_peak_ext,1
 ilb_raised,bench_queue_peak_llr,1
 ilb_raised,bench_steady_end_ns,113392
 ilb_raised,bench_steady_start_ns,67
-ilb_raised,cell_area_um2,9030.34
+ilb_raised,cell_area_um2,8895.71
 ilb_raised,core_area_um2,95820.1
 ilb_raised,die_area_um2,97163.2
 ilb_raised,excepted_endpoints,30996
 ilb_raised,exceptions,17
-ilb_raised,hold_slack_ns,0.002145
+ilb_raised,hold_slack_ns,0.005926
 ilb_raised,max_delays_ns,15.909
 ilb_raised,period_ns,0.909
-ilb_raised,power_mw,118.159
-ilb_raised,setup_slack_ns,0.043463
+ilb_raised,power_mw,118.224
+ilb_raised,setup_slack_ns,0.051538
 ilb_raised,synth_cells,39238
 ilb_raised,timed_endpoints,79152
-ilb_raised,wire_length_um,908993
+ilb_raised,wire_length_um,908095
