@@ -4,11 +4,11 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 of the interleave buffer is the commit that adds this section. Its layouts and
+Release 1.3 of the interleave buffer is commit b5d3fbe. Its layouts and
 every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
 run in a clean checkout of commit aec5607, with an empty ``build/`` and an
 empty ``HOME``, and from the release run on the same build. The commits from
-aec5607 to the release add documents, run records, the routed picture and
+aec5607 to b5d3fbe add documents, run records, the routed picture and
 reading scripts, and renew the recorded figures. None of them changes the
 RTL, the constraints or the flow that builds the layouts.
 

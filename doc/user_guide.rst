@@ -138,10 +138,10 @@ Folder             Contents
 Release 1.3
 -----------
 
-Release 1.3 is the commit that adds this section. Its layouts and every figure of the README
+Release 1.3 is commit b5d3fbe. Its layouts and every figure of the README
 come from one ``make signoff`` run in a clean checkout of commit aec5607,
 followed by the release run (``signoff run signoff/ilb.toml --release``) on
-the same build. The commits from aec5607 to the release add documents, run
+the same build. The commits from aec5607 to b5d3fbe add documents, run
 records, the routed picture and reading scripts, and renew
 ``runs/signoff.csv``. None of them changes the RTL, the constraints or the
 flow that builds the layouts.
