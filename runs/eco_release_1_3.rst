@@ -67,3 +67,32 @@ and two buffers that serve as hold buffers), and one inverter went from
 ``INVx1`` (LVT) to ``INVxp67`` (SLVT), so the round legalized and routed the
 nets of that cell again. The round is 0.02% of the placed cells against the
 grade's 3%.
+
+Sign-off of the rounds
+----------------------
+
+The deciding run of release 1.3 (run record "Sign-off of release 1.3")
+rebuilt both rounds to the same figures and databases, and signed them off.
+Slack in ps at the revision's period, ``func`` (``make slack-totals``);
+every TNS is 0.
+
+===========================  ======================  ======================
+Figure                       Raised, round 1         Fast grade, round 1
+===========================  ======================  ======================
+Setup WNS / TNS at SS        +51.5 / 0               +4.8 / 0
+Hold WNS / TNS at SS         +22.4 / 0               +22.4 / 0
+Hold WNS / TNS at TT         +13.3 / 0               +13.3 / 0
+Hold WNS / TNS at FF         +5.9 / 0                +5.9 / 0
+Cells added, resized,        0, 0, 0, 0              0, 9, 0, 0 (0.018%)
+moved, removed
+Equivalence                  netlist equal to the    EQUIVALENT to the base
+                             base's byte for byte,   netlist (``make
+                             EQUIVALENT to the RTL   eco-grade-equiv``)
+                             (``make eco-equiv``)
+Frozen layout                DEF equal to the        PASS, 153,640 shapes
+                             base's byte for byte    on 12 layers, 18
+                                                     macros, die area
+Sign-off                     ``SIGNOFF OPEN`` on     ``SIGNOFF PASS``, 29
+                             the two ``tool:``       passed
+                             rows, 27 passed
+===========================  ======================  ======================
