@@ -146,8 +146,10 @@ Open at release 1.3
   of sign-off's ``frozen`` check stand in ``signoff/pending`` as faults of
   the command.
 - The items open at 1.2 that 1.3 did not change remain: survivor 90 of the
-  mutants, the SRAM's typical-only view, and the 655 DRC windows that no
-  draw has read. The decoder inputs' hold in the hand-off context, open at
+  mutants and the SRAM's typical-only view. Five DRC draws on the new base
+  read 412 of the 990 windows with no marker beyond the stock classes, and
+  578 windows were read by none (run record "DRC on two more draws of
+  windows", section Release 1.3). The decoder inputs' hold in the hand-off context, open at
   1.2, is met: no port has negative hold in the views of any revision at any
   corner.
 

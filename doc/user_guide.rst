@@ -271,14 +271,15 @@ simulator, but not in Verilator from a zero start.
 DRC
 ~~~
 
-Each draw reads 198 of the 990 windows. Three draws (the default, seeds 2
-and 3) read 335 distinct windows with no marker beyond the stock classes,
-and 655 windows were read by none (run record "DRC on two more draws of
-windows").
+Each draw reads 198 of the 990 windows. On the base of release 1.3, five
+draws (the default and seeds 2 to 5) read 412 distinct windows with no
+marker beyond the stock classes, and 578 windows were read by none (run
+record "DRC on two more draws of windows").
 
 IR drop of the banks
 ~~~~~~~~~~~~~~~~~~~~
 
 The ``ir`` check gives each SRAM bank its Liberty power on the workload
 (2.98 mW) plus the 3 mW of the limits, about 6 mW in all, twice the
-specification's figure. The 7.36 mV are therefore on the safe side.
+specification's figure. The 7.51 mV of release 1.3 are therefore on the
+safe side.

@@ -41,3 +41,35 @@ pair of draws shares 108 to 115, so the command reads part of its windows
 in every draw. A few windows in the notch hold no shape of their own and
 cannot be told apart (four in seed 2, two in seed 3), so 335 is a lower
 bound. The other 655 windows were not read by any draw.
+
+Release 1.3
+-----------
+
+The base of release 1.3 has new clock routes, so four more draws ran on the
+deciding build of release 1.3 (clean checkout of aec5607), beside the
+default draw of its sign-off, with the same command and ``-j 3`` each
+(seeds 2 to 5, ``--out build/signoff/drc_seedN``). All passed, with no
+marker beyond the classes that stock blocks break too.
+
+========================  =========  =========  =========  =========  =========
+Figure                    Default    Seed 2     Seed 3     Seed 4     Seed 5
+========================  =========  =========  =========  =========  =========
+Windows read              198        198        198        198        198
+Markers judged            0          0          0          0          0
+Markers in stock rules    99,724     98,908     101,192    96,926     99,260
+``V5.M6.AUX.2``           36,443     35,529     37,055     34,733     35,860
+``V4.M5.AUX.2``           22,010     22,402     22,252     22,410     22,476
+``M1.S.2``                10,595     10,275     10,804     9,936      10,468
+``LIG.S.4-5``             10,111     9,810      10,330     9,545      10,025
+``V2.M3.AUX.2``           8,843      9,461      9,168      9,140      9,183
+``M4.S.5``                4,858      4,693      4,709      4,415      4,513
+``V7.M8.AUX.2``           4,342      4,393      4,345      4,384      4,413
+``M5.S.5``                1,683      1,590      1,664      1,630      1,576
+Seven other stock rules   839        755        865        733        746
+========================  =========  =========  =========  =========  =========
+
+``scripts/drc_windows.py`` found 412 distinct windows of the 990 over the
+five draws (42% of the die's windows), 46 of them in every draw, and each
+pair of draws sharing 102 to 117. The 578 other windows were read by no draw
+of the new base. The draws' totals lie between 96,926 and 101,192, and the
+default draw's total is within 0.3% of release 1.2's (99,421).
