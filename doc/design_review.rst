@@ -2,8 +2,9 @@ Design review
 =============
 
 This table holds every fault that the reviews of the plan showed with a
-failing case (R1 to R12 from the first review, S1 to S3 from the second),
-with its fix and the test or run that covers it. A cover marked "pending" has
+failing case (R1 to R12 from the first review, S1 to S3 from the second,
+B1 to B5 from the review of revision B's plan), with its fix and the test or
+run that covers it. A cover marked "pending" has
 not run yet. The bench results are from ``make bench``, and the models'
 from ``make model``.
 
@@ -171,3 +172,72 @@ from ``make model``.
        check of ``make bench`` and ``make bench-sim``, which fails when the
        bypass of the synchronizers that carry the transfer's request and
        acknowledge is on in functional mode (``make bench-cases``)
+
+Revision B
+----------
+
+The plan of revision B (the section "Revision B" of :doc:`spec` and the
+decoder port of :doc:`interface`) was reviewed against the requirements and
+the change alone. The reviewer worked the cases of the change, a first decode
+with zero extrinsic, the detector's extrinsic read, scan mode and the fast
+grade's tightest classes through it. These passed: every case of the change
+and all 16 nibble values of the clamp, the first decode (the pair forces the
+extrinsic to zero ahead of the subtraction, and the clamp sits a cycle
+later), the detector's return and the bank contents (the clamp is on the
+decoder lanes alone), scan (no flop is added and no chain changes), a beat
+that passes the FIFO and one that waits in it (each is clamped once), the
+count of 384 changed registers, and hold. The table holds what failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - B1
+     - The clamp's ``~b1`` and ``~b2`` come from the inputs of the lane OR's
+       inverters, which can sit up to the length of the wire across the
+       macro field from the clamp. Two more loads on each of these nets, on
+       the smallest inverters, would slow bits 1 and 2 of every nibble, and
+       the plan's estimate of 20 ps for the clamp and its check at 943.3 ps
+       alone would not show it at 800.0 ps.
+     - medium
+     - The ECO sizes up each lane driver whose slew at SS grows by more than
+       25 ps, and the lane endpoints are read at all three clocks on
+       revision B's layout.
+     - ``make eco-b`` (183 drivers sized up, the lane endpoints +168.1 ps at
+       943.3 ps); ``make change-reading CHANGE_READING_FROM=build/eco_b``
+   * - B2
+     - The raised and fast rounds on revision B are counted against revision
+       B's database. With 1,414 to 1,477 cells touched by the rounds, both
+       counts pass, while the change and the rounds together touch more than
+       3% of release 1.3's placed cells.
+     - low
+     - The specification also bounds the change and the rounds together
+       against release 1.3's placed cells, and the release notes give that
+       total.
+     - Release notes, section 1.4
+   * - B3
+     - The raised revision's section gave 79.1 ps of setup at 909.0 ps on the
+       deciding base, while the class table of the same release reads at
+       most +51.5 ps.
+     - low
+     - The section now gives the figures of release 1.3's round (+50.9 ps of
+       setup, +5.9 ps of hold).
+     - ``runs/eco_release_1_3.rst``
+   * - B4
+     - In scan shift the output register is part of a chain, so ``4'b1000``
+       can appear on ``dec_rd_data`` in revision B, against the statement
+       that it never does.
+     - low
+     - The interface says "in functional mode".
+     - none needed
+   * - B5
+     - The plan called 64 cells a quarter of 288; it is two ninths.
+     - low
+     - Corrected.
+     - none needed
+

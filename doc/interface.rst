@@ -188,9 +188,37 @@ bits ``255:128``).
      - in
      - On the last beat: the codeword has converged.
 
-``sat(x)`` clamps the 5-bit difference to the 4-bit range -8 to 7. ``ext``
-is zero on a codeword's first decode (global iteration 1), and otherwise the
-extrinsic that the decoder wrote after the previous decode.
+``sat(x)`` clamps the 5-bit difference to a 4-bit range that depends on the
+function revision. ``ext`` is zero on a codeword's first decode (global
+iteration 1), and otherwise the extrinsic that the decoder wrote after the
+previous decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Range of ``sat(x)``
+     - A difference of -8 or less reads
+   * - A
+     - 1.0 to 1.3
+     - -8 to +7
+     - -8 (``4'b1000``)
+   * - B
+     - 1.4
+     - -7 to +7
+     - -7 (``4'b1001``)
+
+Every difference from -7 to +7 reads the same in both revisions, so revision
+B differs from A only where A reads -8. For example, LLR -8 with ``ext`` 0 (a
+first decode), -8 with +1, -1 with +7 and -5 with +3 read -8 in revision A
+and -7 in revision B, and +7 with ``ext`` -8 reads +7 in both. In functional
+mode revision B never puts ``4'b1000`` on ``dec_rd_data``, so a decoder that takes its messages as
+sign and magnitude with three magnitude bits can read every nibble. Nothing
+else differs between the revisions: the detector port, the extrinsics that the
+decoder writes and that return to the detector, the bank contents, the cycle
+on which every port moves, and the APB registers. Each revision exists at the
+three clocks of :doc:`spec` (base, raised revision and fast grade).
 
 Codewords are read in the order in which they became ready, and codewords
 of one pass in order of codeword index. With ``dec_rd_ready`` held high a

@@ -1040,9 +1040,9 @@ the 909.0 ps period and at most 3% of the placed cells touched over all
 rounds.
 
 Because leakage recovery kept 40 ps of setup slack, the first round finds
-the raised clock met at both corners and touches no cell (79.1 ps of setup
-and 7.3 ps of hold at 909.0 ps on the deciding base), and the raised
-database is the base database. Sign-off's check of what is frozen refuses a
+the raised clock met at both corners and touches no cell (+50.9 ps of setup and
++5.9 ps of hold at 909.0 ps in the round of release 1.3's deciding run), and
+the raised database is the base database. Sign-off's check of what is frozen refuses a
 final layout that equals its start, so that item, and the goal on touched
 cells that its figures feed, stay open as faults of the command, and the
 round's count of touched cells stands in for them. The round's repair path
@@ -1084,6 +1084,136 @@ frozen check covers the wires on M8, M9 and V8, and ``make frozen-layout``
 compares the supply nets' shapes on every lower layer and the macros' places
 with the base DEF. The goals are the 800.0 ps period and at most 3% of the
 placed cells touched.
+
+Revision B
+----------
+
+Revision B clamps the decoder's read data to -7 to +7 instead of -8 to +7
+(:doc:`interface`, section "Decoder interface"). It is made as a functional
+ECO on the routed base database of release 1.3, and it ships at the three
+clocks: the base at 943.3 ps, the raised revision at 909.0 ps and the fast
+grade at 800.0 ps. In each nibble, bit 0 becomes ``b0 | (b3 & ~b2 & ~b1)``,
+so ``4'b1000`` reads ``4'b1001`` and every other value passes unchanged.
+
+Revision B's RTL, testbench and reference model are those of release 1.3
+with the patches in ``eco/revision_b/`` applied to a copy in the build
+(``make rev-b``). ``rtl/``, ``tb/`` and ``model/`` stay revision A, so make
+still rebuilds release 1.3's base netlist and placed and routed database byte
+for byte, and the change starts from that database.
+
+Place of the change
+~~~~~~~~~~~~~~~~~~~
+
+The clamp can sit anywhere between the subtraction and the port. Three places
+were read on release 1.3's routed base with sign-off's extraction at SS
+(``make change-reading``). The slack is the worst over the endpoints that
+the clamp would feed, before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Nibbles
+     - New cells
+     - Slack at 943.3 ps
+     - At 909.0 ps
+     - At 800.0 ps
+   * - Subtraction in each bank pair (R2 to R3)
+     - 288
+     - 288 or more
+     - +224.4 ps
+     - +190.1 ps
+     - +81.1 ps
+   * - Decoder port's lanes (R3 to R4)
+     - 64
+     - 64
+     - +212.2 ps
+     - +177.9 ps
+     - +68.9 ps
+   * - After the output register, at the ports
+     - 64
+     - 64
+     - +221.5 ps
+     - +202.6 ps
+     - +142.7 ps
+
+The clamp goes into the decoder port's lanes, after the lane OR across the
+pairs and the wire across the macro field, and ahead of the FIFO entries and
+the output register's multiplexer. It needs about two ninths of the cells of
+the subtraction, because the lanes carry the 64 nibbles of one beat where the
+pairs subtract 288. After the output register it would cost the same cells,
+but ``dec_rd_data`` would then leave the block through logic instead of
+straight from a register, which changes the clock-to-output of the hand-off
+views that the chip integrates. Each lane bit leaves the lane OR through an
+inverter, whose input gives ``~b1`` and ``~b2``, so one AO31 cell per nibble
+makes the clamp. The output register's multiplexer mostly takes the lane bit
+inverted, from the input of that inverter, so those nibbles also get an
+AOI31 twin of the clamp. The fast grade's tightest register path (+7.4 ps in
+release 1.3) runs inside the detector port, and its tightest input and gate
+enable paths start at ``dec_rd_ready``, so the change lengthens none of
+them.
+
+ECO steps
+~~~~~~~~~
+
+``make eco-b`` runs ``eco/change.tcl`` on release 1.3's routed database. It
+reads the database with sign-off's extraction at both corners and the base
+constraints, and then does the following.
+
+#. It finds each lane bit as the net that all five FIFO entries load at bit
+   23+k, traced back through buffers, and its complement at the input of the
+   bit's inverter.
+#. It places one AO31 cell for each nibble at the middle of the loads that
+   it takes over and moves every load of bit 0 to the cell's output. Where
+   the complement of bit 0 has loads besides that inverter, an AOI31 twin
+   placed at the middle of those loads takes them over. The new cells are
+   legalized with every other cell locked.
+#. It routes only the changed nets again and extracts the layout as sign-off
+   does.
+#. It sizes up each lane driver whose slew at SS grew by more than 25 ps
+   under the new loads to at least twice its drive, legalizes it with the
+   rest locked, and routes its nets again, in up to two passes. These are the
+   lane OR's smallest inverters, which drive the 450 um wire.
+#. It places the fill again, checks setup and hold on the decoder port's
+   lane endpoints against margins of 10 ps and 2 ps, and moves the clamps to
+   SLVT if setup falls short. No other path is repaired.
+#. It counts the cells that it added, resized, moved and removed against the
+   base, and hands the database to the flow's final report and GDS merge.
+
+Pins, pin order, outline, ports, clock tree, macros and the M8 and M9 supply
+grid stay. ``signoff/ilb_b.toml`` signs the base of revision B off with the
+base limits, and its frozen check starts from release 1.3's final DEF and
+keeps ports, pins, pin order, outline and clock tree, with the wires on M8,
+M9 and V8. ``make frozen-layout-b`` compares the supply nets below M8 and the
+macros. The change and its repairs may touch at most 3% of the placed cells.
+
+The change is not metal-only, because the base holds no spare cells. A
+metal-only version would have needed one spare AO31 (or a NOR2 and an AO21)
+within a few micrometres of the middle of each nibble's loads in the decoder
+port's FIFO field, 64 in all, placed before the base was routed.
+
+Proofs
+~~~~~~
+
+Sign-off's ``equiv`` proves revision B's final netlist equal to revision B's
+synthesized RTL, and its ``rtl`` check compares it with revision B's Verilog.
+``make change-proof`` compares release 1.3's routed netlist with revision
+B's and passes only if they differ at exactly the 384 registers whose next
+state the change names (bit 23+4n of the five FIFO entries and bit 16+4n of
+the output register, for n from 0 to 63) and nowhere else.
+
+Revisions on revision B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The raised revision and the fast grade of revision B are timing ECO rounds on
+revision B's routed database, with the rules of the sections above
+(``make eco`` and ``make eco-grade``, which take revision B unless
+``REVISION=a`` is given). Each round is proved equal to revision B's netlist,
+and ``signoff/ilb_b_raised.toml`` and ``signoff/ilb_b_fast.toml`` freeze
+function, ports, pins, outline, clock tree and the M8 and M9 grid against
+revision B's database. Their rounds are counted against revision B's database, and the
+change and the rounds together must also touch at most 3% of release 1.3's
+placed cells.
 
 Sign-off
 --------
