@@ -44,3 +44,6 @@ CHECK_SYNTH     = $(SYNTH_CMD) --top $(1) $(addprefix --lib ,$(SYN_LIBS)) --thre
 
 # Equivalence
 EQUIV_CMD      ?= eqcheck
+
+# Proof of revision B against release 1.3
+include tools/change_proof.mk

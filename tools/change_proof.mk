@@ -1,0 +1,83 @@
+# Proof of revision B's change against release 1.3
+
+CHANGE_PROOF_BASE    ?= build/final/ilb.v
+CHANGE_PROOF_NETLIST ?= build/eco_b/ilb.v
+CHANGE_PROOF_DIR     ?= build/change_proof
+CHANGE_POINTS        := eco/revision_b/change_points.txt
+CHANGE_PROOF_PY      := tools/change_proof.py
+
+# Fill the job file: $(call change_proof_job,golden,candidate,run name)
+change_proof_job = sed -e "s|@LIBERTY@|$(EQCHECK_LIST)|" -e "s|@BASE@|$(1)|" -e "s|@NET@|$(2)|" \
+  -e "s|@RUN@|$(3)|" tools/change_proof_job.yaml
+
+.PHONY: change-proof change-proof-case
+
+# Both netlists lose scan_out and have their clock gate copies merged, as in
+# equiv-base. Registers are paired by name, so that every compare point is
+# one register's next state, an output or an SRAM input pin.
+#
+# The first run lists the points that differ. Its report keeps fewer than
+# 200 of them whatever max_reported_differences says, and marks the list
+# differences_truncated. The log lists each one up to that limit, so the
+# points are read from the log and their count is checked against the
+# report's. The second run puts the named registers' D pins on a free input
+# in both netlists and must find the rest equivalent, which holds whether
+# or not a list was complete.
+change-proof: $(CHANGE_PROOF_BASE) $(CHANGE_PROOF_NETLIST) $(CHANGE_POINTS)
+	@python3 eco/revision_b/change_points.py --check $(CHANGE_POINTS)
+	@mkdir -p $(CHANGE_PROOF_DIR)
+	@set -e; work=$$(cd $(CHANGE_PROOF_DIR) && pwd -P); \
+	rm -rf $$work/ref $$work/base $$work/net $$work/base_cut $$work/net_cut $$work/differ.* $$work/rest.*; \
+	mkdir -p $$work/ref $$work/base $$work/net $$work/base_cut $$work/net_cut; \
+	echo "change-proof: SRAM boxes from the reference of the RTL"; \
+	$(SYNTH_CMD) ref --top ilb -G WQ_DEPTH=$(EQCHECK_DEPTH) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	  --remove-port scan_out --findings $$work/ref/findings.txt -o $$work/ref/ilb_ref.v $(EQCHECK_RTL) \
+	  > $$work/ref/ref.log 2>&1 || { tail -n 5 $$work/ref/ref.log; exit 1; }; \
+	echo "change-proof: release 1.3 from $(CHANGE_PROOF_BASE)"; \
+	python3 tools/remove_ports.py $(CHANGE_PROOF_BASE) $$work/base/ports.v --top ilb --port scan_out; \
+	python3 tools/merge_gate_copies.py $$work/base/ports.v $$work/base/ilb.v; \
+	echo "change-proof: revision B from $(CHANGE_PROOF_NETLIST)"; \
+	python3 tools/remove_ports.py $(CHANGE_PROOF_NETLIST) $$work/net/ports.v --top ilb --port scan_out; \
+	python3 tools/merge_gate_copies.py $$work/net/ports.v $$work/net/ilb.v; \
+	rm $$work/base/ports.v $$work/net/ports.v; \
+	python3 $(CHANGE_PROOF_PY) cut $$work/base/ilb.v $$work/base_cut/ilb.v --points $(CHANGE_POINTS); \
+	python3 $(CHANGE_PROOF_PY) cut $$work/net/ilb.v $$work/net_cut/ilb.v --points $(CHANGE_POINTS); \
+	$(call change_proof_job,base/ilb.v,net/ilb.v,differ) > $$work/differ.yaml; \
+	$(call change_proof_job,base_cut/ilb.v,net_cut/ilb.v,rest) > $$work/rest.yaml; \
+	status=0; \
+	echo "change-proof: run 1, every compare point, in $$work"; \
+	start=$$SECONDS; differ=0; \
+	(cd $$work && $(EQUIV_CMD) --config differ.yaml > differ.out 2>&1) || differ=$$?; \
+	sed -n 's/^.*\] \(Verdict: .*\)$$/change-proof: \1/p' $$work/differ.out | cut -c1-200; \
+	echo "change-proof: run 1 took $$((SECONDS - start)) s"; \
+	python3 $(CHANGE_PROOF_PY) differences --report $$work/differ.json --log $$work/differ.log \
+	  --exit-code $$differ --points $(CHANGE_POINTS) || status=1; \
+	echo "change-proof: run 2, with the named registers' D pins free in both netlists"; \
+	start=$$SECONDS; rest=0; \
+	(cd $$work && $(EQUIV_CMD) --config rest.yaml > rest.out 2>&1) || rest=$$?; \
+	sed -n 's/^.*\] \(Verdict: .*\)$$/change-proof: \1/p' $$work/rest.out | cut -c1-200; \
+	echo "change-proof: run 2 took $$((SECONDS - start)) s"; \
+	python3 $(CHANGE_PROOF_PY) rest --report $$work/rest.json --log $$work/rest.log --exit-code $$rest || status=1; \
+	rm -rf $$work/base_cut $$work/net_cut; \
+	if [ $$status -ne 0 ]; then echo "change-proof: FAIL"; exit 1; fi; \
+	echo "change-proof: revision B differs from release 1.3 exactly at the $$(grep -vc '^#' $(CHANGE_POINTS)) named registers"
+
+# Case of the proof: revision B with the D input of one more register
+# inverted must fail, and both runs must name that register
+CHANGE_PROOF_CASE_DIR      = build/change_proof_case
+CHANGE_PROOF_CASE_REGISTER = u_dec_port.u_output.q[17]$$_DFF_P_
+
+change-proof-case: $(CHANGE_PROOF_BASE) $(CHANGE_PROOF_NETLIST)
+	@mkdir -p $(CHANGE_PROOF_CASE_DIR)
+	@python3 $(CHANGE_PROOF_PY) invert $(CHANGE_PROOF_NETLIST) $(CHANGE_PROOF_CASE_DIR)/one_more.v \
+	  --register '$(CHANGE_PROOF_CASE_REGISTER)'
+	@echo 'change-proof-case: expecting "differs outside the change: $(CHANGE_PROOF_CASE_REGISTER)"'
+	@if $(MAKE) --no-print-directory change-proof CHANGE_PROOF_NETLIST=$(CHANGE_PROOF_CASE_DIR)/one_more.v \
+	  CHANGE_PROOF_DIR=$(CHANGE_PROOF_CASE_DIR)/proof > $(CHANGE_PROOF_CASE_DIR)/proof.log 2>&1; then \
+	  echo "change-proof-case: the proof passed a netlist with one more change"; exit 1; fi
+	@for message in 'differs outside the change: $(CHANGE_PROOF_CASE_REGISTER)' \
+	  'differs with the change cut: $(CHANGE_PROOF_CASE_REGISTER)'; do \
+	  grep -qF "$$message" $(CHANGE_PROOF_CASE_DIR)/proof.log || \
+	  { echo "change-proof-case: failed without '$$message'"; tail -n 8 $(CHANGE_PROOF_CASE_DIR)/proof.log; exit 1; }; done
+	@rm -f $(CHANGE_PROOF_CASE_DIR)/one_more.v
+	@echo "change-proof-case: failed as expected"
