@@ -1,6 +1,6 @@
 # Interleave buffer sign-off, base revision
 
-include = ["signoff/ilb.limits.toml", "signoff/ilb_common.toml"]
+include = ["signoff/ilb.limits.toml", "signoff/ilb_common.toml", "signoff/ilb_bench_a.toml"]
 design = "design.json"
 
 [files]

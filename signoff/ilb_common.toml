@@ -1,4 +1,4 @@
-# Interleave buffer sign-off, settings of both revisions
+# Interleave buffer sign-off, settings of every revision
 
 # SRAM banks
 # The kit's model ORs a write into the old word, so the project's own
@@ -46,16 +46,6 @@ output_pct = [0.0, 40.0]
 name = "scan_en"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
-
-# Bench checks that reach inside the design
-# The synchronizer and reset checks of tb/ilb_tb_checks.sv are bound into the
-# design, which the main bench may not do, so they run as a bench of their
-# own. A release counts the main bench alone.
-[[extra_bench]]
-top = "ilb_tb"
-files = ["tb/ilb_tb.sv", "tb/ilb_tb_checks.sv"]
-inc = ["tb"]
-plusargs = ["+test=apb_regs"]
 
 # Clock-domain crossings
 # Test mode bypasses every synchronizer and reset synchronizer, so shift mode

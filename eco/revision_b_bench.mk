@@ -1,0 +1,150 @@
+# Revision B bench runs
+
+REV_B_TB        = $(REV_B_DIR)/tb
+REV_B_BENCH_DIR = build/tb_b
+REV_B_BENCH     = $(REV_B_BENCH_DIR)/verilator/Vilb_tb
+REV_B_RUNS      = $(TB_RUNS) test=saturation
+
+# Build a bench with Verilator, with its sources taken from a bench folder.
+# The precompiled headers are deleted after the build, because they are most
+# of the folder and serve only a rebuild.
+# Arguments: object folder, bench folder, RTL files
+define rev_b_verilate
+	@mkdir -p $(1)
+	@echo "bench: building $(1) from $(2) with Verilator"
+	@$(VERILATOR) $(filter-out -Itb,$(TB_VERILATOR_FLAGS)) -I$(2) -Mdir $(1) $(3) \
+	  $(patsubst tb/%,$(2)/%,$(TB_MODELS)) -v $(TB_CELLS) $(patsubst tb/%,$(2)/%,$(TB_SOURCES)) \
+	  > $(1).log 2>&1 || { tail -n 30 $(1).log; exit 1; }
+	@rm -f $(1)/*.gch
+endef
+
+$(REV_B_BENCH): $(REV_B_DIR)/patched.ok
+	$(call rev_b_verilate,$(@D),$(REV_B_TB),$(REV_B_RTL))
+
+# Sign-off's runs and their time budget, from revision B's design description
+rev_b_signoff_runs = python3 -c "import json; bench = json.load(open('$(REV_B_DESIGN)'))['bench']; \
+  print(' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in bench['plusargs']))"
+rev_b_bench_seconds = python3 -c "import json; print(json.load(open('$(REV_B_DESIGN)'))['bench']['seconds'])"
+
+.PHONY: bench-b bench-b-cases mutants-b model-b
+
+bench-b: $(REV_B_BENCH)
+	@echo "bench-b: revision B's bench on revision B's RTL"
+	$(call tb_run_all,$(REV_B_BENCH),$(REV_B_BENCH_DIR)/logs,$(REV_B_RUNS))
+	@budget=$$($(rev_b_bench_seconds)); total=0; \
+	for run in $$($(rev_b_signoff_runs)); do \
+	  log=$(REV_B_BENCH_DIR)/logs/$$(echo $$run | tr '=,' '-_').log; \
+	  seconds=$$(sed -n 's/.* walltime \([0-9.]*\) s.*/\1/p' $$log 2>/dev/null); \
+	  test -n "$$seconds" || { echo "bench-b: no Verilator time for the sign-off run $$run in $$log"; exit 1; }; \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	done; \
+	if [ "$$(echo "$$total > $$budget" | bc)" -eq 1 ]; then \
+	  echo "bench-b: the sign-off runs took $$total s of Verilator time, over the budget of $$budget s"; exit 1; fi; \
+	echo "bench-b: the sign-off runs took $$total s of Verilator time, within the budget of $$budget s"
+
+# Reference model tests of revision B
+model-b: $(REV_B_DIR)/patched.ok
+	@echo "model-b: revision B's reference model"
+	python3 -m pytest -q $(REV_B_DIR)/tests/test_model.py
+
+# Cases across the revisions
+# Each bench must fail on the other revision's RTL, and every error that it
+# prints must be a read of -8 where it expects -7, or the reverse.
+REV_B_CASE_DIR     = build/rev_b_cases
+REV_B_BENCH_ON_A   = $(REV_B_CASE_DIR)/b_bench_a_rtl/Vilb_tb
+REV_A_BENCH_ON_B   = $(REV_B_CASE_DIR)/a_bench_b_rtl/Vilb_tb
+REV_B_CASE_MESSAGE = ^ERROR saturation .*: saturation case LLR -8 ext 0: read 8, expected 9
+REV_B_CASE_ERRORS  = read 8, expected 9
+REV_A_MISMATCH     = ^ERROR single_sector .*: sector 0 .* iteration 1 beat [0-9]+ index [0-9]+: read 9, expected 8 \(LLR 8, extrinsic 0\)
+REV_A_ERRORS       = read 9, expected 8
+
+$(REV_B_BENCH_ON_A): $(REV_B_DIR)/patched.ok $(TB_RTL)
+	$(call rev_b_verilate,$(@D),$(REV_B_TB),$(TB_RTL))
+
+$(REV_A_BENCH_ON_B): $(REV_B_DIR)/patched.ok $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS)
+	$(call rev_b_verilate,$(@D),tb,$(REV_B_RTL))
+
+# Run a bench on the wrong revision; it must fail with the message, and
+# every error must match the pattern
+# Arguments: case, bench, test, message, pattern of every error
+define rev_b_expect_failure
+	@echo "case $(1): expecting '$(4)'"
+	@$(2) +test=$(3) $(TB_CHECK_ARGS) +period_ns=$(TB_PERIOD_NS) > $(REV_B_CASE_DIR)/$(1).log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(REV_B_CASE_DIR)/$(1).log && ! grep -q '^BENCH FAIL$$' $(REV_B_CASE_DIR)/$(1).log; then \
+	  echo "case $(1): the bench passed a bad input"; exit 1; fi
+	@grep -Eq '$(4)' $(REV_B_CASE_DIR)/$(1).log || \
+	  { echo "case $(1): failed without '$(4)'"; grep -m 5 '^ERROR' $(REV_B_CASE_DIR)/$(1).log; exit 1; }
+	@errors=$$(grep -c '^ERROR' $(REV_B_CASE_DIR)/$(1).log); \
+	expected=$$(grep -Ec '^ERROR .*$(5)' $(REV_B_CASE_DIR)/$(1).log); \
+	test $$errors -eq $$expected || { echo "case $(1): $$((errors - expected)) errors other than '$(5)'"; \
+	  grep '^ERROR' $(REV_B_CASE_DIR)/$(1).log | grep -Ev '$(5)' | head -n 3; exit 1; }
+	@grep -E -m 1 '$(4)' $(REV_B_CASE_DIR)/$(1).log
+	@echo "case $(1): failed as expected, $$(grep -c '^ERROR' $(REV_B_CASE_DIR)/$(1).log) errors"
+endef
+
+bench-b-cases: $(REV_B_BENCH_ON_A) $(REV_A_BENCH_ON_B)
+	$(call rev_b_expect_failure,b_bench_a_rtl,$(REV_B_BENCH_ON_A),saturation,$(REV_B_CASE_MESSAGE),$(REV_B_CASE_ERRORS))
+	$(call rev_b_expect_failure,a_bench_b_rtl,$(REV_A_BENCH_ON_B),single_sector,$(REV_A_MISMATCH),$(REV_A_ERRORS))
+
+# The cases run with the cases of the project's other checks.
+checks-selftest: bench-b-cases
+
+# Mutants of the clamp
+# Each edit changes one line of revision B's ilb_dec_port.sv. A mutant is
+# caught when one of its runs fails or hangs.
+REV_B_MUTANT_DIR     = $(REV_B_BENCH_DIR)/mutants
+REV_B_CLAMP_FILE     = $(REV_B_DIR)/rtl/ilb_dec_port.sv
+REV_B_MUTANT_RUNS    = test=saturation test=single_sector test=workload
+REV_B_MUTANT_TIMEOUT = 300
+REV_B_MUTANTS        = match_bit0 match_bit1 match_bit2 match_bit3 value_bit0 value_bit1 value_bit2 value_bit3 \
+                       not_equal stride neighbour no_clamp
+
+rev_b_mutant_match_bit0 = s/== 4'b1000)/== 4'b1001)/
+rev_b_mutant_match_bit1 = s/== 4'b1000)/== 4'b1010)/
+rev_b_mutant_match_bit2 = s/== 4'b1000)/== 4'b1100)/
+rev_b_mutant_match_bit3 = s/== 4'b1000)/== 4'b0000)/
+rev_b_mutant_value_bit0 = s/? 4'b1001 :/? 4'b1000 :/
+rev_b_mutant_value_bit1 = s/? 4'b1001 :/? 4'b1011 :/
+rev_b_mutant_value_bit2 = s/? 4'b1001 :/? 4'b1101 :/
+rev_b_mutant_value_bit3 = s/? 4'b1001 :/? 4'b0001 :/
+rev_b_mutant_not_equal  = s/ == 4'b1000)/ != 4'b1000)/
+rev_b_mutant_stride     = s/(lane_data\[4\*n +: 4\] ==/(lane_data[2*n +: 4] ==/
+rev_b_mutant_neighbour  = s/(lane_data\[4\*n +: 4\] ==/(lane_data[4*(n^1) +: 4] ==/
+rev_b_mutant_no_clamp   = s/{lane_clamped, meta_r3}/{lane_data, meta_r3}/
+
+$(REV_B_MUTANT_DIR)/%.result: $(REV_B_DIR)/patched.ok eco/revision_b_bench.mk
+	@rm -rf $(REV_B_MUTANT_DIR)/$* $@
+	@mkdir -p $(REV_B_MUTANT_DIR)/$*
+	@sed -e "$(rev_b_mutant_$*)" $(REV_B_CLAMP_FILE) > $(REV_B_MUTANT_DIR)/$*/ilb_dec_port.sv
+	@test "$$(diff $(REV_B_CLAMP_FILE) $(REV_B_MUTANT_DIR)/$*/ilb_dec_port.sv | grep -c '^>')" -eq 1 || \
+	  { echo "mutant $*: the edit does not change exactly one line of $(REV_B_CLAMP_FILE)"; exit 1; }
+	@echo "mutant $*: $$(diff $(REV_B_CLAMP_FILE) $(REV_B_MUTANT_DIR)/$*/ilb_dec_port.sv | sed -n 's/^> *//p')"
+	$(call rev_b_verilate,$(REV_B_MUTANT_DIR)/$*/verilator,$(REV_B_TB),$(patsubst $(REV_B_CLAMP_FILE),$(REV_B_MUTANT_DIR)/$*/ilb_dec_port.sv,$(REV_B_RTL)))
+	@row="$*"; \
+	for run in $(REV_B_MUTANT_RUNS); do \
+	  log=$(REV_B_MUTANT_DIR)/$*/$$(echo $$run | tr '=,' '-_').log; \
+	  timeout $(REV_B_MUTANT_TIMEOUT) $(REV_B_MUTANT_DIR)/$*/verilator/Vilb_tb +$$run $(TB_CHECK_ARGS) \
+	    +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 124 ]; then verdict=hang; \
+	  elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL$$' $$log; then verdict=pass; \
+	  else verdict=fail; fi; \
+	  echo "mutant $*: $$run $$verdict"; \
+	  row="$$row $$verdict"; \
+	done; \
+	cases=no; grep -q ': saturation case ' $(REV_B_MUTANT_DIR)/$*/test-saturation.log && cases=yes; \
+	echo "$$row $$cases" > $@
+	@rm -rf $(REV_B_MUTANT_DIR)/$*/verilator
+
+# The unchanged RTL must pass every run first.
+mutants-b: bench-b $(addprefix $(REV_B_MUTANT_DIR)/,$(addsuffix .result,$(REV_B_MUTANTS)))
+	@printf '%-12s %-11s %-14s %-9s %-16s %s\n' mutant saturation single_sector workload "case message" caught
+	@survivors=""; \
+	for mutant in $(REV_B_MUTANTS); do \
+	  read name saturation single workload cases < $(REV_B_MUTANT_DIR)/$$mutant.result; \
+	  caught=yes; \
+	  if [ "$$saturation $$single $$workload" = "pass pass pass" ]; then caught=NO; survivors="$$survivors $$mutant"; fi; \
+	  printf '%-12s %-11s %-14s %-9s %-16s %s\n' $$name $$saturation $$single $$workload $$cases $$caught; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "mutants-b: survivors:$$survivors"; exit 1; fi; \
+	echo "mutants-b: all $(words $(REV_B_MUTANTS)) mutants caught"
