@@ -179,6 +179,18 @@ BACKEND_INPUTS = flow/route_config.mk flow/backend.mk flow/cts.tcl flow/clock_ba
                  flow/global_route_layers.tcl flow/global_route_check.tcl flow/route_repair.tcl \
                  flow/extract.tcl flow/final_rc.tcl
 FINAL_DIR      = build/final
+
+# Function revision that the reports, the timing ECOs, hand-off and sign-off
+# take: b (release 1.4, the change on the base database) or a (releases 1.0
+# to 1.3, the base database itself)
+REVISION     ?= b
+REVISION_TAG  = $(if $(filter a,$(REVISION)),,_$(REVISION))
+ROUTED_DIR    = $(if $(REVISION_TAG),build/eco$(REVISION_TAG),$(FINAL_DIR))
+RAISED_DIR    = build/eco$(if $(REVISION_TAG),$(REVISION_TAG)_raised)
+FAST_DIR      = build/eco$(REVISION_TAG)_fast
+ifeq ($(filter a b,$(REVISION)),)
+$(error REVISION is a or b, not $(REVISION))
+endif
 CLOCK_CORNERS  = SS TT FF
 
 .PHONY: final clock-report slvt-share routed-picture
@@ -207,31 +219,31 @@ final-equiv: $(FINAL_DIR)/ilb.gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/ilb.v EQUIV_DIR=build/equiv_final
 
 # Clock skew, insertion delay and SRAM lead at each corner
-clock-report: $(FINAL_DIR)/ilb.gds
+clock-report: $(ROUTED_DIR)/ilb.gds
 	status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DIR)/ilb.def CLOCK_SPEF=$(FINAL_DIR)/ilb.spef \
-	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(FINAL_DIR)/clock_$$corner.txt \
-	  $(OPENROAD) -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	  cat $(FINAL_DIR)/clock_$$corner.txt; done; exit $$status
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(ROUTED_DIR)/ilb.def CLOCK_SPEF=$(ROUTED_DIR)/ilb.spef \
+	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(ROUTED_DIR)/clock_$$corner.txt \
+	  $(OPENROAD) -exit scripts/clock_report.tcl > $(ROUTED_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  cat $(ROUTED_DIR)/clock_$$corner.txt; done; exit $$status
 
 # Clock leaves of the routed design at each corner, by pair and branch
 .PHONY: clock-leaves
-clock-leaves: $(FINAL_DIR)/ilb.gds
+clock-leaves: $(ROUTED_DIR)/ilb.gds
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DIR)/ilb.def CLOCK_SPEF=$(FINAL_DIR)/ilb.spef \
-	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LEAVES_REPORT=$(FINAL_DIR)/clock_leaves_$$corner.txt \
-	  $(OPENROAD) -exit scripts/clock_leaves.tcl > $(FINAL_DIR)/clock_leaves_$$corner.log 2>&1 || exit 1; \
-	  head -n 24 $(FINAL_DIR)/clock_leaves_$$corner.txt; done
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(ROUTED_DIR)/ilb.def CLOCK_SPEF=$(ROUTED_DIR)/ilb.spef \
+	  CLOCK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LEAVES_REPORT=$(ROUTED_DIR)/clock_leaves_$$corner.txt \
+	  $(OPENROAD) -exit scripts/clock_leaves.tcl > $(ROUTED_DIR)/clock_leaves_$$corner.log 2>&1 || exit 1; \
+	  head -n 24 $(ROUTED_DIR)/clock_leaves_$$corner.txt; done
 
 # Worst setup slack at SS by path class, of the three revisions: registers,
 # SRAM inputs, SRAM outputs and ports
 PATHS_ENV = PATHS_CORNER=SS PATHS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: path-classes
-path-classes: $(FINAL_DIR)/ilb.gds eco eco-grade
+path-classes: $(ROUTED_DIR)/ilb.gds eco eco-grade
 	status=0; \
-	$(PATHS_ENV) PATHS_DESIGN=$(FINAL_DIR)/ilb.def PATHS_SPEF=$(FINAL_DIR)/ilb.spef \
-	  PATHS_REPORT=$(FINAL_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(FINAL_DIR)/paths_SS.log 2>&1 & \
+	$(PATHS_ENV) PATHS_DESIGN=$(ROUTED_DIR)/ilb.def PATHS_SPEF=$(ROUTED_DIR)/ilb.spef \
+	  PATHS_REPORT=$(ROUTED_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(ROUTED_DIR)/paths_SS.log 2>&1 & \
 	base=$$!; \
 	$(PATHS_ENV) PATHS_DESIGN=$(ECO_DIR)/ilb.def PATHS_SPEF=$(ECO_DIR)/ilb.spef PATHS_PERIOD=$(ECO_PERIOD) \
 	  PATHS_REPORT=$(ECO_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(ECO_DIR)/paths_SS.log 2>&1 & \
@@ -239,13 +251,13 @@ path-classes: $(FINAL_DIR)/ilb.gds eco eco-grade
 	$(PATHS_ENV) PATHS_DESIGN=$(GRADE_DIR)/ilb.def PATHS_SPEF=$(GRADE_DIR)/ilb.spef PATHS_PERIOD=$(GRADE_PERIOD) \
 	  PATHS_REPORT=$(GRADE_DIR)/paths_SS.csv $(OPENROAD) -exit scripts/path_classes.tcl > $(GRADE_DIR)/paths_SS.log 2>&1 || status=1; \
 	wait $$base || status=1; wait $$raised || status=1; \
-	for log in $(FINAL_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log $(GRADE_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
+	for log in $(ROUTED_DIR)/paths_SS.log $(ECO_DIR)/paths_SS.log $(GRADE_DIR)/paths_SS.log; do grep '^path_classes:' $$log; done; \
 	exit $$status
 
 # Clock power of the routed base by part of the tree, from the power table
 # of the base's sign-off run (SIGNOFF_BASE=build/signoff/ilb_fast: of the
 # fast grade's)
-SIGNOFF_BASE      ?= build/signoff/ilb
+SIGNOFF_BASE      ?= build/signoff/ilb$(REVISION_TAG)
 CLOCK_POWER_REPORT = build/clock_power_$(notdir $(SIGNOFF_BASE))
 .PHONY: clock-power gate-spread tree-reading
 clock-power: $(FINAL_DIR)/ilb.gds
@@ -256,11 +268,11 @@ clock-power: $(FINAL_DIR)/ilb.gds
 	cat $(CLOCK_POWER_REPORT).txt
 
 # Span of each clock gate's registers in the routed base
-gate-spread: $(FINAL_DIR)/ilb.gds
-	SPREAD_DESIGN=$(FINAL_DIR)/ilb.def PLATFORM_DIR=$(PLATFORM_DIR) SPREAD_REPORT=$(FINAL_DIR)/gate_spread.txt \
-	  $(OPENROAD) -exit scripts/gate_spread.tcl > $(FINAL_DIR)/gate_spread.log 2>&1 || \
-	  { tail -n 20 $(FINAL_DIR)/gate_spread.log; exit 1; }
-	head -n 20 $(FINAL_DIR)/gate_spread.txt
+gate-spread: $(ROUTED_DIR)/ilb.gds
+	SPREAD_DESIGN=$(ROUTED_DIR)/ilb.def PLATFORM_DIR=$(PLATFORM_DIR) SPREAD_REPORT=$(ROUTED_DIR)/gate_spread.txt \
+	  $(OPENROAD) -exit scripts/gate_spread.tcl > $(ROUTED_DIR)/gate_spread.log 2>&1 || \
+	  { tail -n 20 $(ROUTED_DIR)/gate_spread.log; exit 1; }
+	head -n 20 $(ROUTED_DIR)/gate_spread.txt
 
 # The tree after global routing, on the router's estimate of the global
 # routes: clock report at each corner, setup by path class at SS, hold
@@ -293,12 +305,12 @@ tree-reading: $(FINAL_DIR)/ilb.gds
 # Hold buffers off the scan links by the class of path that they repair, at
 # FF on the base's extraction, with the endpoints checked against sign-off's
 # hold slack where the base's sign-off run has them
-HOLD_DIR   = $(FINAL_DIR)/hold_classes
+HOLD_DIR   = $(ROUTED_DIR)/hold_classes
 HOLD_FACTS = $(SIGNOFF_BASE)/timing/func/FF/sta.tsv
 .PHONY: hold-classes
-hold-classes: $(FINAL_DIR)/ilb.gds
+hold-classes: $(ROUTED_DIR)/ilb.gds
 	mkdir -p $(HOLD_DIR)
-	HOLD_CORNER=FF HOLD_DESIGN=$(FINAL_DIR)/ilb.def HOLD_SPEF=$(FINAL_DIR)/ilb.spef HOLD_SDC=$(FLOW_SDC) \
+	HOLD_CORNER=FF HOLD_DESIGN=$(ROUTED_DIR)/ilb.def HOLD_SPEF=$(ROUTED_DIR)/ilb.spef HOLD_SDC=$(FLOW_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DIR=$(HOLD_DIR) HOLD_SIGNOFF_FACTS=$(if $(wildcard $(HOLD_FACTS)),$(HOLD_FACTS),none) \
 	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/hold_classes.tcl > $(HOLD_DIR).log 2>&1 || \
 	  { tail -n 20 $(HOLD_DIR).log; exit 1; }
@@ -306,12 +318,12 @@ hold-classes: $(FINAL_DIR)/ilb.gds
 
 # Hold buffers of the routed netlist, and those on scan links
 .PHONY: hold-buffers
-hold-buffers: $(FINAL_DIR)/ilb.gds
-	python3 scripts/hold_buffers.py $(FINAL_DIR)/ilb.v
+hold-buffers: $(ROUTED_DIR)/ilb.gds
+	python3 scripts/hold_buffers.py $(ROUTED_DIR)/ilb.v
 
 # SLVT share of the routed netlist
-slvt-share: $(FINAL_DIR)/ilb.gds
-	python3 scripts/slvt_share.py $(FINAL_DIR)/ilb.v --limit 20
+slvt-share: $(ROUTED_DIR)/ilb.gds
+	python3 scripts/slvt_share.py $(ROUTED_DIR)/ilb.v --limit 20
 
 # Picture of the routed design
 routed-picture: doc/images/ilb_routed.png
@@ -328,15 +340,15 @@ HANDOFF_MODES     = func shift
 HANDOFF_JOBS     ?= 3
 
 # Each revision's period is the one that its sign-off gives func.sdc.
-handoff_source_base   = $(FINAL_DIR)
-handoff_source_raised = build/eco
-handoff_source_fast   = build/eco_fast
+handoff_source_base   = $(ROUTED_DIR)
+handoff_source_raised = $(RAISED_DIR)
+handoff_source_fast   = $(FAST_DIR)
 handoff_period_raised = 909.0
 handoff_period_fast   = 800.0
 HANDOFF_SOURCE  = $(handoff_source_$(HANDOFF_REVISION))
 HANDOFF_PERIOD  = $(handoff_period_$(HANDOFF_REVISION))
 HANDOFF_SUFFIX  = $(if $(filter base,$(HANDOFF_REVISION)),,_$(HANDOFF_REVISION))
-HANDOFF_DIR     = build/handoff$(HANDOFF_SUFFIX)
+HANDOFF_DIR     = build/handoff$(REVISION_TAG)$(HANDOFF_SUFFIX)
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(mode)-$(corner)))
 
 ifeq ($(HANDOFF_SOURCE),)
@@ -412,15 +424,20 @@ test-model:
 # Continuous integration: the sign-off groups on the sources, the flow
 # through placement with its checks and their failure cases, equivalence of
 # the placed netlist, the early sign-off on the placed design, the project's
-# own checks, and the bench with the pointer bounds on the RTL
+# own checks, the bench with the pointer bounds on the RTL, and revision B's
+# model, bench and sign-off groups on its patched sources
 .PHONY: ci
 ci:
 	$(MAKE) test-model
+	$(MAKE) model-b
 	$(MAKE) signoff-ci
 	$(MAKE) place
 	$(MAKE) check-cases
 	$(MAKE) checks-selftest
 	$(MAKE) bench-bounds
+	$(MAKE) bench-b
+	$(MAKE) signoff-ci-b
+	$(MAKE) reset-x-rtl REVISION=a
 	$(MAKE) reset-x-rtl
 	$(MAKE) scan-shift
 	$(MAKE) early
@@ -430,3 +447,8 @@ ci:
 # Raised revision by timing ECO
 include eco/eco.mk
 include eco/grade.mk
+
+# Revision B by functional ECO
+include eco/revision_b.mk
+include eco/change.mk
+include eco/revision_b_bench.mk

@@ -1,11 +1,12 @@
-# Fast grade: timing ECO rounds on the routed base database
+# Fast grade: timing ECO rounds on the routed database of the revision
 
 GRADE_PERIOD        ?= 800.0
 GRADE_SETUP_MARGIN  ?= 5
 GRADE_HOLD_MARGIN   ?= 2
-GRADE_VARIANT       := fast
+GRADE_START_DIR      = $(ROUTED_DIR)
+GRADE_VARIANT        = $(if $(REVISION_TAG),$(REVISION)_fast,fast)
 GRADE_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(GRADE_VARIANT)
-GRADE_DIR            = build/eco_fast
+GRADE_DIR            = $(FAST_DIR)
 GRADE_REPORTS        = $(GRADE_DIR)/reports
 
 # Rounds in order, each given as the setup moves that it may use, with
@@ -13,9 +14,9 @@ GRADE_REPORTS        = $(GRADE_DIR)/reports
 GRADE_ROUNDS        := vt_swap
 GRADE_LAST           = $(words $(GRADE_ROUNDS))
 
-# Each round starts from the one before, round 1 from the frozen base
+# Each round starts from the one before, round 1 from the revision's frozen
 # database with its wires extracted again as sign-off extracts them
-GRADE_INPUTS = $(FINAL_DIR)/ilb.odb $(FINAL_DIR)/ilb.def $(FLOW_SDC) eco/grade_round.tcl eco/grade.mk \
+GRADE_INPUTS = $(GRADE_START_DIR)/ilb.odb $(GRADE_START_DIR)/ilb.def $(FLOW_SDC) eco/grade_round.tcl eco/grade.mk \
                flow/extract.tcl tools/pnr_timing.tcl
 GRADE_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) ECO_PERIOD=$(GRADE_PERIOD) \
                ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(GRADE_HOLD_MARGIN) \
@@ -34,10 +35,10 @@ $(GRADE_DIR)/ilb.gds: $(GRADE_DIR)/inputs.sha256
 	rm -rf $(GRADE_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(GRADE_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(GRADE_VARIANT)
 	rm -rf $(GRADE_REPORTS) $(GRADE_DIR)/round*
 	mkdir -p $(GRADE_RESULTS) $(GRADE_REPORTS)
-	$(call extract_layout,$(FINAL_DIR)/ilb.def,$(GRADE_REPORTS)/round0.spef,$(GRADE_REPORTS)/round0_extract.log)
+	$(call extract_layout,$(GRADE_START_DIR)/ilb.def,$(GRADE_REPORTS)/round0.spef,$(GRADE_REPORTS)/round0_extract.log)
 	round=0; for moves in $(GRADE_ROUNDS); do \
 	  previous=$$round; round=$$((round + 1)); \
-	  start=$(GRADE_REPORTS)/round$$previous.odb; [ $$round -gt 1 ] || start=$(FINAL_DIR)/ilb.odb; \
+	  start=$(GRADE_REPORTS)/round$$previous.odb; [ $$round -gt 1 ] || start=$(GRADE_START_DIR)/ilb.odb; \
 	  echo "eco: grade round $$round at $(GRADE_PERIOD) ps from $$start, moves $${moves//,/ }"; \
 	  $(GRADE_ENV) ECO_ROUND=$$round ECO_MOVES="$${moves//,/ }" ECO_START_DB=$$start \
 	  ECO_START_SPEF=$(GRADE_REPORTS)/round$$previous.spef ECO_OUT_DB=$(GRADE_REPORTS)/round$$round.odb \
@@ -55,22 +56,23 @@ $(GRADE_DIR)/ilb.gds: $(GRADE_DIR)/inputs.sha256
 	cp $(GRADE_RESULTS)/6_final.gds $@
 
 # Equivalence of the grade's netlist, that of its last round, with the
-# frozen base netlist
+# revision's frozen netlist
 eco-grade-equiv: $(GRADE_DIR)/ilb.gds
-	$(MAKE) --no-print-directory equiv-base EQUIV_NETLIST=$(GRADE_DIR)/ilb.v EQUIV_BASE=$(FINAL_DIR)/ilb.v \
-	  EQUIV_DIR=build/equiv_fast
+	$(MAKE) --no-print-directory equiv-base EQUIV_NETLIST=$(GRADE_DIR)/ilb.v EQUIV_BASE=$(GRADE_START_DIR)/ilb.v \
+	  EQUIV_DIR=build/equiv$(REVISION_TAG)_fast
 
 # Sign-off of the fast grade
 signoff-grade: $(GRADE_DIR)/ilb.gds
-	@echo "signoff-grade: every check on the fast grade's database"
-	signoff run signoff/ilb_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb_fast
+	@echo "signoff-grade: every check on the fast grade's database of revision $(REVISION)"
+	signoff run signoff/ilb$(REVISION_TAG)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/ilb$(REVISION_TAG)_fast
 
 # Setup slack of the base at the grade's period, by path class, with the
 # endpoints under the round's margin and the cells on their paths
-READING_DIR = build/reading/base_$(GRADE_PERIOD)
-grade-reading: $(FINAL_DIR)/ilb.gds
+READING_DIR = build/reading/base$(REVISION_TAG)_$(GRADE_PERIOD)
+grade-reading: $(GRADE_START_DIR)/ilb.gds
 	mkdir -p $(READING_DIR)
-	READING_DESIGN=$(FINAL_DIR)/ilb.def READING_SPEF=$(FINAL_DIR)/ilb.spef READING_SDC=$(FLOW_SDC) \
+	READING_DESIGN=$(GRADE_START_DIR)/ilb.def READING_SPEF=$(GRADE_START_DIR)/ilb.spef READING_SDC=$(FLOW_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) READING_DIR=$(READING_DIR) READING_MARGIN=$(GRADE_SETUP_MARGIN) \
 	READING_PERIOD=$(GRADE_PERIOD) $(OPENROAD) -threads $(NUM_CORES) -exit scripts/slack_reading.tcl \
 	  > $(READING_DIR).log 2>&1 || { tail -n 20 $(READING_DIR).log; exit 1; }
@@ -85,5 +87,5 @@ grade-cells: $(GRADE_DIR)/ilb.gds
 # Setup and hold, worst and total, of each revision's sign-off run
 .PHONY: slack-totals
 slack-totals:
-	status=0; for run in build/signoff/ilb build/signoff/ilb_raised build/signoff/ilb_fast; do \
+	status=0; for run in $(foreach kind,base _raised _fast,build/signoff/ilb$(REVISION_TAG)$(kind:base=)); do \
 	  python3 scripts/slack_totals.py $$run || status=1; done; exit $$status

@@ -5,12 +5,12 @@ CHECK_CASES    := $(CHECKS_BUILD)/cases
 CHECK_TIMEOUT  ?= 1800
 
 # Netlists and logs
-CHECK_RTL      = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
-CHECK_SYN_V    = $(if $(SYN_DIR),$(SYN_DIR),build/syn)/ilb.v
+CHECK_RTL      = $(if $(REVISION_TAG),$(REV_B_RTL),$(if $(RTL_FILES),$(RTL_FILES),$(sort $(wildcard rtl/*.sv))))
+CHECK_SYN_V    = $(if $(REVISION_TAG),$(REV_B_SYN_DIR),$(if $(SYN_DIR),$(SYN_DIR),build/syn))/ilb.v
 CHECK_PLACED_V = $(if $(PLACED_V),$(PLACED_V),build/flow/ilb_placed.v)
-CHECK_FINAL_V ?= build/final/ilb.v
+CHECK_FINAL_V ?= $(ROUTED_DIR)/ilb.v
 SCAN_NETLIST  ?= $(if $(wildcard $(CHECK_FINAL_V)),$(CHECK_FINAL_V),$(CHECK_PLACED_V))
-STALL_LOG     ?= build/tb/logs/test-workload.log
+STALL_LOG     ?= $(if $(REVISION_TAG),build/tb_b,build/tb)/logs/test-workload.log
 
 # Clocks and resets of the block
 SCAN_SHIFT_OPTIONS = --clock clk --clock pclk --reset rst_n=low --reset presetn=low
@@ -43,22 +43,22 @@ reset_x_steps = mkdir -p $(4) && rm -f $(4)/result.txt && \
 .PHONY: stall-figure stall-figure-selftest frozen-layout frozen-layout-selftest checks-selftest checks-ci
 
 # Scan shift on the final netlist, or the placed one until that exists
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $$(SCAN_NETLIST)
 	$(check_tools)
 	@$(call scan_shift_steps,$(SCAN_NETLIST),ilb,$(CHECKS_BUILD)/scan_shift,8,--chain-clocks $(SCAN_CHAIN_CLOCKS))
 
 # Four-state reset on the RTL and the netlists
-reset-x: reset-x-rtl reset-x-syn $(if $(wildcard $(CHECK_FINAL_V)),reset-x-final)
+reset-x: reset-x-rtl reset-x-syn $$(if $$(wildcard $$(CHECK_FINAL_V)),reset-x-final)
 
-reset-x-rtl:
+reset-x-rtl: $$(CHECK_RTL)
 	$(check_tools)
 	@$(call reset_x_steps,ilb,rtl/ilb.sv,$(CHECK_RTL),$(CHECKS_BUILD)/reset_x/rtl)
 
-reset-x-syn: $(CHECK_SYN_V)
+reset-x-syn: $$(CHECK_SYN_V)
 	$(check_tools)
 	@$(call reset_x_steps,ilb,$(CHECK_SYN_V),$(CHECK_SYN_V),$(CHECKS_BUILD)/reset_x/syn)
 
-reset-x-final: $(CHECK_FINAL_V)
+reset-x-final: $$(CHECK_FINAL_V)
 	$(check_tools)
 	@$(call reset_x_steps,ilb,$(CHECK_FINAL_V),$(CHECK_FINAL_V),$(CHECKS_BUILD)/reset_x/final)
 
@@ -67,8 +67,8 @@ stall-figure:
 	@python3 scripts/stall_figure.py $(STALL_LOG)
 
 # Supply grid and macros of a revision against its base DEF
-FROZEN_BASE_DEF     ?= build/final/ilb.def
-FROZEN_REVISION_DEF ?= build/eco_fast/ilb.def
+FROZEN_BASE_DEF     ?= $(GRADE_START_DIR)/ilb.def
+FROZEN_REVISION_DEF ?= $(GRADE_DIR)/ilb.def
 FROZEN_SKIP_LAYERS  ?= M8,M9,V8
 FROZEN_MACROS       ?= 18
 FROZEN_COMPARE       = python3 scripts/compare_frozen_layout.py
