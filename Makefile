@@ -449,6 +449,6 @@ include eco/eco.mk
 include eco/grade.mk
 
 # Revision B by functional ECO
-include eco/revision_b.mk
 include eco/change.mk
+include eco/revision_b.mk
 include eco/revision_b_bench.mk

@@ -115,12 +115,22 @@ proc pin_location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Name new objects as the netlist names its others, with the brackets
+# escaped, so that the SPEF and the readers of every view take each name whole
+proc escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc new_net { block name } {
+  return [odb::dbNet_create $block [escaped $name]]
+}
+
 proc new_inst { block master_name name x y } {
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
     error "eco: no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
@@ -184,7 +194,7 @@ for { set nibble 0 } { $nibble < 64 } { incr nibble } {
   set x [expr { $sum_x / [llength $loads] }]
   set y [expr { $sum_y / [llength $loads] }]
 
-  set clamped [odb::dbNet_create $block "u_dec_port.lane_clamped\[[expr { 4 * $nibble }]\]"]
+  set clamped [new_net $block "u_dec_port.lane_clamped\[[expr { 4 * $nibble }]\]"]
   set name "u_dec_port.g_clamp\[$nibble\].u_clamp"
   if { $not1 ne "" && $not2 ne "" } {
     set clamp [new_inst $block AO31x2_ASAP7_75t_L $name $x $y]
@@ -193,7 +203,7 @@ for { set nibble 0 } { $nibble < 64 } { incr nibble } {
     [$clamp findITerm A3] connect $not2
     lappend changed_nets $not1 $not2
   } else {
-    set low [odb::dbNet_create $block "u_dec_port.lane_low_zero\[$nibble\]"]
+    set low [new_net $block "u_dec_port.lane_low_zero\[$nibble\]"]
     set nor [new_inst $block NOR2xp33_ASAP7_75t_L "u_dec_port.g_clamp\[$nibble\].u_low_zero" $x $y]
     [$nor findITerm A] connect $bit1
     [$nor findITerm B] connect $bit2
@@ -238,7 +248,7 @@ for { set nibble 0 } { $nibble < 64 } { incr nibble } {
     }
     set inverse_x [expr { $sum_x / [llength $inverse_loads] }]
     set inverse_y [expr { $sum_y / [llength $inverse_loads] }]
-    set clamped_low [odb::dbNet_create $block "u_dec_port.lane_clamped_n\[[expr { 4 * $nibble }]\]"]
+    set clamped_low [new_net $block "u_dec_port.lane_clamped_n\[[expr { 4 * $nibble }]\]"]
     set inverse_name "u_dec_port.g_clamp\[$nibble\].u_clamp_n"
     if { [$clamp getMaster] eq [[ord::get_db] findMaster AO31x2_ASAP7_75t_L] } {
       set inverse [new_inst $block AOI31xp67_ASAP7_75t_L $inverse_name $inverse_x $inverse_y]

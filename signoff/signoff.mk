@@ -18,7 +18,7 @@ signoff-ci:
 
 # Revision B's design description and bench, on its patched sources
 .PHONY: signoff-ci-b
-signoff-ci-b: $(REV_B_DIR)/patched.ok
+signoff-ci-b: $$(REV_B_DIR)/patched.ok
 	@echo "signoff-ci-b: design and bench of revision B"
 	signoff run signoff/ilb_b.toml --only design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci_b
 
