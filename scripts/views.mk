@@ -2,7 +2,7 @@
 
 # The revision is the one that HANDOFF_REVISION selects for make handoff, and
 # the block is the layout and parasitics that the hand-off copied from it.
-VIEWS_BUILD    = build/views$(HANDOFF_SUFFIX)
+VIEWS_BUILD    = build/views$(REVISION_TAG)$(HANDOFF_SUFFIX)
 VIEWS_DIR     ?= $(HANDOFF_DIR)
 VIEWS_DEF     ?= $(VIEWS_DIR)/ilb.def
 VIEWS_SPEF    ?= $(VIEWS_DIR)/ilb.spef
