@@ -13,7 +13,7 @@ eco-b: $(CHANGE_DIR)/ilb.gds
 
 $(CHANGE_DIR)/inputs.sha256: $(CHANGE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call update_stamp,change setup=$(CHANGE_SETUP_MARGIN) hold=$(CHANGE_HOLD_MARGIN))
+	$(call update_stamp,change setup=$(CHANGE_SETUP_MARGIN) hold=$(CHANGE_HOLD_MARGIN) fill=$(ECO_FILL_CELLS))
 
 $(CHANGE_DIR)/ilb.gds: $(CHANGE_DIR)/inputs.sha256
 	rm -rf $(CHANGE_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(CHANGE_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(CHANGE_VARIANT)

@@ -7,7 +7,11 @@ ECO_START_DIR      = $(ROUTED_DIR)
 ECO_VARIANT        = $(if $(REVISION_TAG),$(REVISION)_raised,raised)
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(ECO_VARIANT)
 ECO_DIR            = $(RAISED_DIR)
-ECO_FILL_CELLS    := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/backend.mk)
+# Fill again with the masters that the flow's fill step placed in the base:
+# the flow's fillers and the platform's SLVT decaps, which it adds to them.
+# Without the decaps a refill would replace every decap of the die.
+ECO_FILL_CELLS    := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/backend.mk) \
+                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_SL)
 
 # Round 1 starts from the revision's frozen database, with its wires
 # extracted again from its DEF as sign-off extracts them
@@ -21,7 +25,7 @@ eco: $(ECO_DIR)/ilb.gds
 
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call update_stamp,eco period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN))
+	$(call update_stamp,eco period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) fill=$(ECO_FILL_CELLS))
 
 $(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(ECO_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(ECO_VARIANT)

@@ -29,7 +29,7 @@ eco-grade: $(GRADE_DIR)/ilb.gds
 
 $(GRADE_DIR)/inputs.sha256: $(GRADE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call update_stamp,grade period=$(GRADE_PERIOD) setup=$(GRADE_SETUP_MARGIN) hold=$(GRADE_HOLD_MARGIN) rounds=$(GRADE_ROUNDS))
+	$(call update_stamp,grade period=$(GRADE_PERIOD) setup=$(GRADE_SETUP_MARGIN) hold=$(GRADE_HOLD_MARGIN) rounds=$(GRADE_ROUNDS) fill=$(ECO_FILL_CELLS))
 
 $(GRADE_DIR)/ilb.gds: $(GRADE_DIR)/inputs.sha256
 	rm -rf $(GRADE_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(GRADE_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(GRADE_VARIANT)
