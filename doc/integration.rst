@@ -12,7 +12,32 @@ Three revisions of the block are built from one floorplan. The base
 revision runs the core clock at 1.06 GHz, the raised revision at 1.10 GHz and
 the fast grade at 1.25 GHz. Outline, pins, power grid and clock tree are the
 same in all three, so you can swap one instance's views for another's
-without changing the chip's floorplan.
+without changing the chip's floorplan. Release 1.4 ships all three in
+function revision B, described next.
+
+Revision B
+----------
+
+In revision B the decoder read data clamps to -7 to +7, where releases 1.0 to
+1.3 (revision A) clamp to -8 to +7 (:doc:`interface`, section "Decoder
+interface"). In functional mode ``dec_rd_data`` never carries ``4'b1000``, so
+a decoder that takes sign and magnitude with three magnitude bits can take
+every nibble as it comes. Every other value reads as in revision A.
+
+The chip sees nothing else change. The ports, their pins and order, the
+outline, the LEF, the power grid and the clock tree are release 1.3's, and
+every port moves on the same cycle. The detector port, the extrinsics that
+the decoder writes and that return to the detector, and the APB registers
+behave as before. ``dec_rd_data`` still leaves the block straight from the
+decoder port's output register, because the clamp sits ahead of it, so the
+port's clock-to-output is unchanged. The clamp adds 123 cells (0.25% of the
+placed cells) and no power that the workload shows (62.0 mW at TT in both
+releases, with the SRAMs at their Liberty view). The hand-off views are written again from
+revision B's databases, and their port slacks are within 1 ps of release
+1.3's (Views below). A decoder that relied on reading -8 must be changed.
+Scan patterns for the 384 changed registers (bit 0 of each lane nibble in
+the five FIFO entries and in the output register) need new expected values,
+since their captured values change.
 
 Clocks
 ------
@@ -224,9 +249,9 @@ Views
 ``make handoff`` writes the views of one revision's routed database, and
 ``make views-compare`` times them against that database. Both take the
 revision from ``HANDOFF_REVISION``, which is ``base`` unless you give
-another (``make handoff HANDOFF_REVISION=raised``). Each revision's views
-are written from its own database at the core period that its sign-off
-gives the constraints.
+another (``make handoff HANDOFF_REVISION=raised``), and revision B unless
+``REVISION=a`` is given. Each revision's views are written from its own
+database at the core period that its sign-off gives the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +262,23 @@ gives the constraints.
      - Views
      - Comparison
    * - ``base``
-     - ``build/final``
+     - ``build/eco_b``
      - 943.3 ps
-     - ``build/handoff``
-     - ``build/views``
+     - ``build/handoff_b``
+     - ``build/views_b``
    * - ``raised``
-     - ``build/eco``
+     - ``build/eco_b_raised``
      - 909.0 ps
-     - ``build/handoff_raised``
-     - ``build/views_raised``
+     - ``build/handoff_b_raised``
+     - ``build/views_b_raised``
    * - ``fast``
-     - ``build/eco_fast``
+     - ``build/eco_b_fast``
      - 800.0 ps
-     - ``build/handoff_fast``
-     - ``build/views_fast``
+     - ``build/handoff_b_fast``
+     - ``build/views_b_fast``
+
+With ``REVISION=a`` the databases are release 1.3's (``build/final``,
+``build/eco`` and ``build/eco_fast``), and the folders lose the ``_b``.
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +340,11 @@ with the hand-off SDC's 5% derates they agree with the routed block within
 34 ps better than the block (run record "Hand-off views against the routed
 block").
 
-``make handoff`` and ``make views-compare`` on the deciding build of release
-1.3 (the clean checkout of aec5607) gave these references and port slacks
-for the base. The registers are the ones nearest each corner's mean arrival,
-as sign-off takes them. Each slack is the worst of any port, in the block
-and in the view, in ps.
+``make handoff`` and ``make views-compare`` for the three revisions of
+revision B gave these references and port slacks for the base. They ran on
+release 1.4's deciding build (clean checkout of 65221ba). The registers
+are the ones nearest each corner's mean arrival, as sign-off takes them. Each
+slack is the worst of any port, in the block and in the view, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -327,52 +355,53 @@ and in the view, in ps.
      - Setup, block and view
      - Hold, block and view
    * - SS
-     - ``g_pair[0].u_pair.u_llr_queue.g_entry[2].u_entry.q[66]$_DFF_P_/CLK``
+     - ``g_pair[8].u_pair.u_llr_queue.g_entry[1].u_entry.q[104]$_DFF_P_/CLK``
      - ``u_apb_regs.u_counters.q[3]$_SDFF_PP0_/CLK``
-     - 84.9, 84.9 (``dec_rd_ready``)
-     - 4.9, 4.8 (``scan_in[3]``)
+     - 84.6, 84.6 (``dec_rd_ready``)
+     - 5.8, 5.7 (``scan_in[3]``)
    * - TT
      - ``u_dec_port.g_fifo[1].u_entry.q[130]$_DFF_P_/CLK``
      - ``u_apb_regs.u_counters.q[55]$_SDFF_PP0_/CLK``
-     - 200.5, 200.5 (``dec_rd_ready``)
+     - 199.9, 199.9 (``dec_rd_ready``)
      - 9.3, 9.3 (``apb_pwdata[0]``)
    * - FF
-     - ``g_pair[5].u_pair.u_read_register.q[50]$_DFF_P_/CLK``
+     - ``u_dec_port.u_write_beat.q[130]$_DFF_P_/CLK``
      - ``u_apb_regs.u_counters.q[4]$_SDFF_PP0_/CLK``
-     - 258.4, 258.4 (``dec_rd_ready``)
+     - 258.0, 258.0 (``dec_rd_ready``)
      - 4.5, 4.6 (``apb_pwdata[0]``)
 
 No port has negative hold in the block or in the views of any revision at
 any corner. The hold figures have no driver ahead of the inputs and the
 data changing at the mean clock arrival, so the chip needs no hold of its
-own at the block's inputs beyond what its driver gives. The worst hold by
-group of ports, block and view, in ps:
+own at the block's inputs beyond what its driver gives. The worst hold of
+the base by group of ports, block and view, in ps:
 
 =========================  =====  =============  =============  =============
 Ports                      Count  SS             TT             FF
 =========================  =====  =============  =============  =============
 APB inputs                 17     8.9, 8.8       9.3, 9.3       4.5, 4.6
-Decoder inputs             263    20.3, 20.2     14.9, 14.9     8.1, 8.1
-Detector inputs            36     37.3, 37.3     25.0, 25.0     13.4, 13.5
-Scan inputs                8      4.9, 4.8       11.1, 11.2     8.2, 8.3
-Decoder outputs            281    119.3, 119.2   80.6, 80.3     57.5, 57.5
-Detector outputs           36     117.7, 117.5   80.1, 80.0     57.9, 57.8
+Decoder inputs             263    21.3, 21.1     15.0, 15.0     7.9, 7.9
+Detector inputs            36     38.2, 38.2     25.1, 25.1     13.6, 13.6
+Scan inputs                8      5.8, 5.7       11.1, 11.2     8.2, 8.3
+Decoder outputs            281    118.4, 118.4   80.6, 80.3     57.4, 57.4
+Detector outputs           36     116.7, 116.6   80.0, 79.9     57.7, 57.6
 Scan outputs               8      110.6, 110.5   75.0, 75.0     55.1, 55.1
 APB and status outputs     35     89.0, 89.1     60.7, 60.7     44.0, 44.0
 =========================  =====  =============  =============  =============
 
-The raised database, which its ECO round left as the base layout, gave the
-same references and hold slacks, with the worst setup slack at 66.0, 181.6
-and 239.5 ps. The fast grade's views, from its own database at 800.0 ps,
-read the worst port setup slack at 19.3, 129.3 and 184.4 ps at SS, TT and FF
-(``dec_rd_ready``) and the worst hold at 3.4 ps at SS (``scan_in[3]``), 9.3
-and 4.5 ps, views and block within 0.2 ps. Its references at SS and FF are
-other registers than the base's, since the round swapped one register to
-SLVT and moved the mean arrival by under 0.01 ps, enough to make another
-register the nearest. The comparison prints every port's slack at each
-corner, block beside view, and keeps them in ``ports.tsv`` in its folder.
+The raised database, which its ECO round left as the base layout of revision
+B, gave the same references and hold slacks, with the worst setup slack at
+65.8, 181.0 and 239.1 ps (block). The fast grade's views, from its own
+database at 800.0 ps, read the worst port setup slack at 53.5, 154.5 and
+203.1 ps at SS, TT and FF (``dec_rd_ready``) and the worst hold at 5.4 ps at
+SS (``scan_in[3]``), 9.3 and 4.5 ps, with the decoder inputs at 21.3, 14.6
+and 6.3 ps. Its reference at FF is another register than the base's
+(``g_pair[7].u_pair.u_llr_queue.g_entry[2].u_entry.q[130]$_DFF_P_/CLK``),
+since its round swapped cells to SLVT. Views and block agree within 1.0 ps
+at every port of every revision. The comparison prints every port's slack at
+each corner, block beside view, and keeps them in ``ports.tsv`` in its folder.
 Its sessions have no driver ahead of ``clk`` either, so the mean arrival at
-the registers reads 326.7 ps at SS, 258.1 ps at TT and 222.1 ps at FF from
+the registers reads 327.0 ps at SS, 258.4 ps at TT and 222.3 ps at FF from
 the pin, 5 to 11 ps sooner than under Clocks above, where the constraints'
 port driver is counted.
 

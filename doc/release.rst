@@ -1,6 +1,174 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of the interleave buffer is commit 65221ba. Its layouts and
+every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
+run in a clean checkout of commit 65221ba, with an empty ``build/`` and an
+empty ``HOME``, and from the release run on the same build. The commits
+after 65221ba add documents and run records and renew the recorded
+figures. None of them changes the RTL, the patches, the
+constraints or the flow that builds the layouts.
+
+What changed
+~~~~~~~~~~~~
+
+- Function revision B: ``dec_rd_data`` clamps to -7 to +7, where revision A
+  clamps to -8 to +7 (:doc:`interface`, section "Decoder interface"). Nothing
+  else changes at the ports. The specification (section "Revision B") and
+  the interface were written first and reviewed against the change, and the
+  review's five findings are rows B1 to B5 of :doc:`design_review`.
+- Revision B's RTL, bench and reference model are patches in
+  ``eco/revision_b/`` that make applies to a copy in ``build/rev_b/``.
+  ``rtl/``, ``tb/`` and ``model/`` stay revision A, and the deciding run
+  rebuilt release 1.3's synthesized netlist, floorplan and placed databases,
+  placed DEF and routed DEF and netlist byte for byte. ``signoff lock``
+  passes.
+- The place of the clamp was read on release 1.3's routed base before it
+  was chosen (run record "Place of revision B's change"). The decoder port's
+  lanes need 64 clamps against 288 in the pairs' subtraction, keep
+  ``dec_rd_data`` straight from its register, and had +212.2, +177.9 and
+  +68.9 ps of setup at SS at 943.3, 909.0 and 800.0 ps (the subtraction
+  +224.4, +190.1 and +81.1 ps). They keep +184.1, +149.8 and +40.8 ps with
+  the clamp.
+- ``make eco-b`` (``eco/change.tcl``) makes the change on release 1.3's
+  routed database: one AO31 for each of the 64 nibbles, an AOI31 twin for
+  the 59 nibbles whose output multiplexer takes the inverted lane bit, and
+  183 lane drivers sized up where the new loads slowed them. It added 123
+  cells, resized 183 and moved or removed none (0.62% of 49,246 placed
+  cells; sign-off's count adds the 87 resized cells that legalization
+  shifted, by at most 1.35 um, for 0.80%), and routed 859 nets again (1,117
+  by sign-off's count), with no router violation. The attempts are in the
+  run record "Revision B's change in the layout".
+- Proofs: sign-off's ``equiv`` against revision B's synthesized netlist and
+  its ``rtl`` check against revision B's RTL pass, and ``make equiv-b``
+  finds the routed netlist EQUIVALENT to revision B's RTL. ``make
+  change-proof`` finds release 1.3's and revision B's routed netlists
+  different at exactly the 384 named registers and equivalent everywhere
+  else with those cut, and ``make change-proof-case`` sees it fail on a
+  netlist with one more register changed.
+- Revision B's bench checks 21 cases of the clamp by value
+  (``test=saturation``, and 16 of them inside the short ``single_sector``
+  run of sign-off's list), passes on revision B's RTL and netlists, and
+  fails at those cases on revision A's RTL, as revision A's bench fails on
+  revision B's (``make bench-b-cases``). Twelve mutants of the clamp are all
+  caught (``make mutants-b``). CI runs revision B's model, bench and
+  sign-off groups beside revision A's.
+- The raised revision and the fast grade are timing ECOs on revision B's
+  database, planned from readings of it at both periods (run record
+  "Revisions on revision B"). ``REVISION`` selects the function revision of
+  the reports, rounds, hand-off and ``make signoff`` (b by default).
+- Every ECO refills the die with the base's fill masters, decaps included.
+  Release 1.3's fast grade had replaced all 5,792 decap cells of the base
+  with plain fillers.
+- ``scripts/drc_windows.py`` counts the windows on the L and places each
+  clip by its wires. The "412 distinct windows of the 990" of release 1.3
+  were counted from clip centres, which the tap that each clip gets moved
+  by up to 4.9 um: 990 is the count over the die's box, of which 750 lie on
+  the L, and the five draws of release 1.3 read 395 distinct windows placed
+  by their wires and 46 clips that hold no wire.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each revision of revision B against the same revision of release 1.3, from
+the deciding runs of both releases (power at TT on the workload at each
+revision's clock, estimates since the SRAM has a typical view only; slack at
+SS in ps). Release 1.3's raised revision has no power or drop of its own in
+its record beyond sign-off's figure.
+
+==================================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                              1.3 base        B base          1.3 raised      B raised        1.3 fast        B fast
+==================================  ==============  ==============  ==============  ==============  ==============  ==============
+Placed cells                        49,246          49,369          49,246          49,369          49,246          49,369
+Cell area (um2)                     8,895.7         8,925.6         8,895.7         8,925.6         8,895.7         8,925.6
+Wire length (mm)                    908.1           912.5           908.1           912.5           908.1           912.5
+Setup, register to register         +143.8          +143.8          +109.5          +109.5          +7.4            +8.1
+Setup, into the SRAMs               +160.2          +160.2          +125.9          +125.9          +16.9           +16.9
+Setup, out of the SRAMs             +303.8          +303.2          +269.5          +268.9          +160.5          +159.9
+Setup, input port to register       +70.4           +70.1           +51.5           +51.2           +4.8            +39.1
+Setup, register to output port      +199.6          +198.9          +179.0          +178.3          +114.8          +112.9
+Setup, clock gate enables           +73.8           +74.3           +54.9           +55.5           +7.2            +21.3
+Hold SS / TT / FF, both modes       +22.4 / +13.3   +22.5 / +13.4   +22.4 / +13.3   +22.5 / +13.4   +22.4 / +13.3   +22.5 / +13.4
+                                    / +5.9          / +6.0          / +5.9          / +6.0          / +5.9          / +6.0
+SLVT share                          3.86%           3.85%           3.86%           3.85%           3.88%           3.87%
+Static IR drop at TT                1.07%           1.07%           (not            1.11%           1.26%           1.26%
+                                    (7.51 mV)       (7.51 mV)       recorded)       (7.78 mV)       (8.79 mV)       (8.79 mV)
+Clock tree power                    5.3 mW          5.3 mW          (not            5.5 mW          6.2 mW          6.2 mW
+Other logic and flops               3.0 mW          3.0 mW          recorded)       3.1 mW          3.5 mW          3.5 mW
+SRAMs at their Liberty view         53.7 mW         53.7 mW                         55.6 mW         62.9 mW         62.9 mW
+Sign-off's power                    116.0 mW        116.0 mW        118.2 mW        118.2 mW        126.6 mW        126.6 mW
+Hold buffers, scan links / other    1,059 / 2,484   1,059 / 2,484   1,059 / 2,484   1,059 / 2,484   1,059 / 2,484   1,059 / 2,484
+Register skew SS / TT / FF (ps)     35.7 / 37.3 /   35.7 / 37.3 /   as the base     as the base     as the base     as the base
+                                    40.4            40.4
+Registers at SS (ps)                323.4 to 359.1  323.6 to 359.3  as the base     as the base     as the base     as the base
+Least SRAM lead SS / TT / FF (ps)   106.5 / 82.2 /  106.5 / 82.2 /  as the base     as the base     as the base     as the base
+                                    69.4            69.4
+==================================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The clock report reads as release 1.3's: the tree is frozen, and the
+registers' arrivals moved by 0.2 ps with the wires routed again beside it.
+The fast grade's input and clock gate classes read +39.1 and +21.3 ps,
+against +4.8 and +7.2 ps in release 1.3, since its round resized other
+cells than 1.3's (run record "Revisions on revision B"); its worst class is
+register to register, at +8.1 ps. The change itself added 29.9 um2 of cells and 4.4 mm of
+wire.
+
+Verdicts of 1.4
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+     - Run
+   * - B base
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 8 of 8 against
+       release 1.3's final DEF
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+       65221ba
+   * - B raised
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF OPEN``, 27 checks passed; open on ``frozen`` and the goal on
+       touched cells, both ``tool:`` rows, tried again with the same messages
+     - the same run
+   * - B fast
+     - 800.0 ps (1.25 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 and the
+       goals on the period and on the touched share (0.018%) judged
+     - the same run
+   * - B base, release bars
+     - 943.3 ps
+     - ``SIGNOFF PASS``, 30 checks passed; the ``record`` check 24 of 24
+     - ``signoff run signoff/ilb_b.toml --release`` on the same build
+
+The project's own checks of the same run all passed but the clock report
+(``make signoff`` ended ``signoff: failed: clock-report``). The hand-off
+views of the three revisions, written on the same build, passed their
+comparison with the block, and no port has negative hold in any of them
+(run record "Sign-off of release 1.4").
+
+Open at release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner (35.7, 37.3 and
+  40.4 ps at SS, TT and FF), as in release 1.3, since the change keeps the
+  tree. The item stands in ``signoff/pending``.
+- The clock power stays at 5.3 mW at TT against the aim of release 1.0's
+  3.2 mW.
+- The raised revision's ECO round touched no cell again, so the two items
+  of sign-off's ``frozen`` check stand in ``signoff/pending`` as faults of
+  the command, tried again on revision B with the same messages.
+- Survivor 90 of the mutants and the SRAM's typical-only view remain.
+- DRC reads 198 of the die's 990 windows a draw; the default draw and
+  seeds 2 and 3 read 94 of the 134 windows that hold the change's cells or
+  rerouted wires, and 40 were read by none.
+
 Release 1.3
 -----------
 

@@ -20,6 +20,17 @@ Raised              1.10 GHz (909.0 ps)    timing ECO
 Fast grade          1.25 GHz (800.0 ps)    timing ECO on the base database
 ==================  =====================  ===================================
 
+Each of them exists in two function revisions. Revision A (releases 1.0 to
+1.3) clamps the decoder's read data to -8 to +7, and revision B (release 1.4)
+to -7 to +7 (:doc:`interface`, section "Decoder interface"). Revision B is a
+functional ECO on release 1.3's routed base database, and its raised
+revision and fast grade are timing ECOs on revision B's database.
+``rtl/``, ``tb/`` and ``model/`` hold revision A, and revision B's changes to
+them are patches in ``eco/revision_b/`` that make applies to a copy in
+``build/rev_b/``. The reports, the timing ECOs, the hand-off and ``make
+signoff`` take revision B, and ``REVISION=a`` gives them revision A (``make
+signoff REVISION=a`` is release 1.3's sign-off).
+
 Setting up
 ----------
 
@@ -94,14 +105,14 @@ Command                    What it does
                            the routed block (``make views-cases``: its bad
                            inputs)
 ``make eco``               the raised revision's timing ECO rounds
-``make eco-equiv``         equivalence of the raised netlist with the RTL
+``make eco-equiv``         equivalence of the raised netlist with its start
 ``make grade-reading``     the base's setup slack at 800.0 ps by path class,
                            with the endpoints under the ECO margin and the
                            cells on their paths (``GRADE_PERIOD=909.0``: at
                            the raised revision's period)
 ``make eco-grade``         the fast grade's timing ECO rounds
-``make eco-grade-equiv``   equivalence of the fast grade's netlist with the
-                           base netlist (``make equiv-base-case``: a netlist
+``make eco-grade-equiv``   equivalence of the fast grade's netlist with its
+                           start (``make equiv-base-case``: a netlist
                            with one inverter made a buffer is refused)
 ``make frozen-layout``     the fast grade's supply shapes below M8, macros
                            and die area against the base DEF (or any two
@@ -113,6 +124,38 @@ Command                    What it does
                            sign-off run, by mode and corner
 ``make signoff``           every layout, then the whole sign-off of the three
                            revisions, with the project's own checks
+=========================  ===================================================
+
+These targets serve revision B alone.
+
+=========================  ===================================================
+Command                    What it does
+=========================  ===================================================
+``make rev-b``             revision B's RTL, bench, model and tests: the
+                           patches of ``eco/revision_b/`` applied to a copy in
+                           ``build/rev_b/``
+``make synth-b``           synthesis of revision B's RTL
+``make model-b``           the patched reference model's tests
+``make bench-b``           revision B's bench, its sign-off runs and
+                           ``test=saturation``, in Verilator
+``make bench-b-cases``     revision B's bench on revision A's RTL and revision
+                           A's bench on revision B's, each of which must fail
+                           at the clamp
+``make mutants-b``         twelve mutants of the clamp, each of which the
+                           bench must catch
+``make signoff-ci-b``      sign-off's design and bench groups on revision B
+``make change-reading``    setup slack at SS where the clamp can go, at the
+                           three clocks (``CHANGE_READING_FROM=build/eco_b``:
+                           on revision B)
+``make eco-b``             the change on release 1.3's routed database
+``make equiv-b``           equivalence of revision B's routed netlist with
+                           revision B's RTL
+``make change-proof``      release 1.3's and revision B's routed netlists
+                           differ at exactly the 384 registers that the change
+                           names (``make change-proof-case``: one more bit
+                           changed is refused)
+``make frozen-layout-b``   revision B's supply shapes below M8, macros and die
+                           area against release 1.3's DEF
 =========================  ===================================================
 
 Repository
@@ -127,7 +170,8 @@ Folder             Contents
 ``constraints/``   SDC by mode (``func``, ``shift``)
 ``flow/``          floorplan, pins, power grid, scan, clock tree, routing and
                    hand-off scripts, and the flow settings
-``eco/``           the raised revision's and the fast grade's timing ECOs
+``eco/``           revision B's patches and change, and the timing ECOs of
+                   the raised revision and the fast grade
 ``signoff/``       sign-off configurations, locked limits, pending items
 ``scripts/``       the project's own checks
 ``tools/``         everything that names the team's own tools
@@ -135,33 +179,36 @@ Folder             Contents
 ``runs/``          run table and a record of each run that decided something
 =================  ===========================================================
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is commit b5d3fbe. Its layouts and every figure of the README
-come from one ``make signoff`` run in a clean checkout of commit aec5607,
-followed by the release run (``signoff run signoff/ilb.toml --release``) on
-the same build. The commits from aec5607 to b5d3fbe add documents, run
-records, the routed picture and reading scripts, and renew
-``runs/signoff.csv``. None of them changes the RTL, the constraints or the
-flow that builds the layouts.
+Release 1.4 is commit 65221ba. Its layouts and every figure of the README
+come from one ``make signoff`` run in a clean checkout of commit 65221ba,
+followed by the release run (``signoff run signoff/ilb_b.toml --release``)
+on the same build. The commits after 65221ba add documents and run records,
+and renew ``runs/signoff.csv``. None of them changes
+the RTL, the patches, the constraints or the flow that builds the layouts.
 
-Release 1.3 has a new base layout, built from release 1.2's synthesized
-netlist and placed database (the same bytes). Its clock nets are routed
-ahead of the signals, on M6 and M7 where they are long, and the two
-revisions are ECO rounds on it again. Release 1.2 is commit 5b49d56 (figures
-from 6aa0280), release 1.1 commit 9905952 (figures from e99e2fd) and release
-1.0 commit bc30a21 (figures from a780393). The release notes ("Release
-notes") give what changed and why.
+Release 1.4 is revision B at the three clocks. The deciding run rebuilt
+release 1.3's synthesized netlist, floorplan and placed databases and its
+routed DEF and netlist byte for byte, and revision B's change and both
+timing ECOs ran on that database. Release 1.3 is commit b5d3fbe (figures from
+aec5607), release 1.2 commit 5b49d56 (figures from 6aa0280), release 1.1
+commit 9905952 (figures from e99e2fd) and release 1.0 commit bc30a21
+(figures from a780393). The release notes ("Release notes") give what
+changed and why.
 
 Sign-off status
 ~~~~~~~~~~~~~~~
 
 ==================  ================  ========================================
-Revision            Status            Sign-off run
+Revision B          Status            Sign-off run
 ==================  ================  ========================================
-Base                signed off        ``SIGNOFF PASS`` on the routed base
-                                      database, and the release run passed
+Base                signed off        ``SIGNOFF PASS`` on revision B's routed
+                                      base database, with its frozen check
+                                      against release 1.3 and its goal on the
+                                      touched share judged, and the release
+                                      run passed
 Fast grade          signed off        ``SIGNOFF PASS`` at 800.0 ps, with its
                                       frozen check and its goal on the share
                                       of touched cells judged
@@ -170,19 +217,18 @@ Raised              not signed off    ``SIGNOFF OPEN`` on two items of its
 ==================  ================  ========================================
 
 The two open items of the raised revision are items that the command cannot
-judge (section Open items). The raised revision is the base database, signed
-off at 909.0 ps in every other check. The project's own clock report fails
-on the register skew at SS, TT and FF (section Open items), so ``make
-signoff`` as a whole does not pass.
+judge (section Open items). The raised revision is revision B's base
+database, signed off at 909.0 ps in every other check. The project's own
+clock report fails on the register skew at SS, TT and FF (section Open
+items), so ``make signoff`` as a whole does not pass.
 
 Margin of the SRAM paths
 ------------------------
 
 The SRAM's setup and the macro's clock-to-output come from its typical view
 with a 10% derate. At SS the worst setup slack of the SRAM read path (R2 to
-R3) is +303.8 ps in the base revision, +269.5 ps in the raised one
-and +160.5 ps in the fast grade. That of the SRAM inputs is +160.2,
-+125.9 and +16.9 ps (``make path-classes``). Those slacks
+R3) is +303.2, +268.9 and +159.9 ps in the base revision, the raised one and the fast grade of
+revision B. That of the SRAM inputs is +160.2, +125.9 and +16.9 ps (``make path-classes``). Those slacks
 bound how much slower a compiled memory's slow view may be.
 
 The project's own checks
@@ -202,9 +248,10 @@ The project's own checks cover what sign-off does not measure:
 
 Each is seen to fail on a bad case in ``tests/cases/``. ``make signoff``
 runs the first six after the command, then
-``scripts/compare_frozen_layout.py`` on the fast grade, with the equivalence
-of the three routed netlists last. In the ``make signoff`` run of release
-1.3 all of them passed but the clock report.
+``scripts/compare_frozen_layout.py`` on the fast grade and on revision B
+against release 1.3, with the equivalence of the routed netlists and the
+change proof (``make change-proof`` and its case) last. In the ``make
+signoff`` run of release 1.4 all of them passed but the clock report.
 
 The bench's own checks are bound into the design (``tb/ilb_tb_checks.sv``:
 synchronizer outputs, reset values, queue peaks) and run in ``make bench``.
@@ -228,7 +275,7 @@ and 40.4 ps at FF against the plan's 30 ps. The insertion delay (286.3 ps at
 TT) and the SRAM lead meet the plan, and sign-off's own clock checks pass.
 The tree is of one Vt flavour and spreads alike at the three corners.
 Routing the clock nets ahead of the signals took 4 to 5 ps off release 1.2's
-skew. The latest registers sit behind the widest gates of pairs 4 and 5,
+skew, and revision B's change, which keeps the tree, left it as it was. The latest registers sit behind the widest gates of pairs 4 and 5,
 queue entries whose registers span 150 to 195 um, which only the builder's
 copies of the gate reach without a buffer level. Seven attempts for release
 1.3 are recorded in the run record "Clock tree attempts for release 1.3",
@@ -249,9 +296,9 @@ The hold buffers, which release 1.1 had raised from 4,198 to 5,111, are now
 Raised revision
 ~~~~~~~~~~~~~~~
 
-ECO round 1 at 909.0 ps read +50.9 ps of setup and +5.9 ps of hold and
-touched none of the 49,246 placed cells, so the raised database is the base
-database. The fast grade's round carries a change through to a signed-off
+ECO round 1 at 909.0 ps read +49.9 ps of setup and +6.0 ps of hold on
+revision B's base and touched none of its 49,369 placed cells, so the raised
+database is revision B's base database. The fast grade's round carries a change through to a signed-off
 database. Sign-off's ``frozen`` check then stops with "frozen.start is the
 final layout itself". The goal on the share of touched cells takes that
 check's counts and stops with "this run measured no figure cells_added".
@@ -271,10 +318,22 @@ simulator, but not in Verilator from a zero start.
 DRC
 ~~~
 
-Each draw reads 198 of the 990 windows. On the base of release 1.3, five
-draws (the default and seeds 2 to 5) read 412 distinct windows with no
-marker beyond the stock classes, and 578 windows were read by none (run
-record "DRC on two more draws of windows").
+Each draw reads 198 clips of the die's box of 33 by 30 windows, of which 750
+lie on the L. Three draws of release 1.4 (the default and
+seeds 2 and 3) read 322 of those 750 windows, placed by their wires, and 94
+of the 134 windows that hold revision B's changed cells or rerouted wires.
+``scripts/drc_windows.py`` gives these counts from the draws' folders and the
+base's and revision's DEFs.
+
+Decaps
+~~~~~~
+
+Until release 1.4 the ECO stages refilled the die with the flow's fillers
+alone, while the base's fill step also places the platform's SLVT decaps. So
+release 1.3's fast grade has none of the base's 5,792 decap cells. Release
+1.4's stages refill with the same masters as the base, and revision B keeps
+5,789 of them. No sign-off check reads decaps, and the static drop does not
+depend on them.
 
 IR drop of the banks
 ~~~~~~~~~~~~~~~~~~~~

@@ -73,3 +73,31 @@ five draws (42% of the die's windows), 46 of them in every draw, and each
 pair of draws sharing 102 to 117. The 578 other windows were read by no draw
 of the new base. The draws' totals lie between 96,926 and 101,192, and the
 default draw's total is within 0.3% of release 1.2's (99,421).
+
+Release 1.4
+-----------
+
+Revision B's base of release 1.4 was drawn with the default seed in its
+sign-off and with seeds 2 and 3 (``-j 4`` each, ``--out
+build/signoff/drc_seedN``) on the deciding build (clean checkout of
+65221ba). All three passed, with no marker beyond the stock classes.
+
+========================  =========  =========  =========
+Figure                    Default    Seed 2     Seed 3
+========================  =========  =========  =========
+Windows read              198        198        198
+Markers judged            0          0          0
+Markers in stock rules    100,153    99,304     101,735
+========================  =========  =========  =========
+
+``scripts/drc_windows.py --base-def build/final/ilb.def --revision-def
+build/eco_b/ilb.def`` with the three folders places each clip by its wires
+on the grid of 33 by 30 windows, 750 of them on the L. It placed 322
+distinct windows over the three draws (192, 187 and 189 in each; 26 clips
+hold no wire). The change's 306 cells and 1,117 rerouted nets lie in 134
+windows (27 with changed cells; 54 with wire segments added or removed).
+The draws read 69, 63 and 64 of them, 94 together (25 with changed cells,
+45 with changed segments); 40 changed windows were read by no draw. The
+same script counts release 1.3's five draws as 395 windows placed by their
+wires and 46 clips without wires, where that release's record gave 412
+distinct windows counted from clip centres.

@@ -58,3 +58,9 @@ signoff_release_1_3_base,3,signoff,70.4,0.0,5.9,,0,8895.7
 signoff_release_1_3_raised,3,signoff,51.5,0.0,5.9,,0,8895.7
 eco_raised_1_3_round1,3,eco,50.9,0.0,5.9,,0,8895.7
 eco_grade_1_3_round1,3,eco,5.4,0.0,5.9,,0,
+change_b_1_4,3,eco,68.8,0.0,6.0,,0,8925.6
+signoff_release_1_4_base,3,signoff,70.1,0.0,6.0,,0,8925.6
+signoff_release_1_4_raised,3,signoff,51.2,0.0,6.0,,0,8925.6
+eco_raised_1_4_round1,3,eco,49.9,0.0,6.0,,0,8925.6
+eco_grade_1_4_round1,3,eco,8.1,0.0,6.0,,0,
+signoff_release_1_4_fast,3,signoff,8.1,0.0,6.0,,0,8925.6
