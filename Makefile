@@ -109,7 +109,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sha256
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
 # Placement: scan stitching, pins, global and legal placement, then checks
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
 
 .PHONY: place
 place: $(FLOW_BUILD)/floorplan_check.ok

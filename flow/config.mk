@@ -60,3 +60,21 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
+# Spare cells
+# A kit of spare gates with its own tie cell goes into every 30 um tile that
+# holds logic, and more kits where the tile holds more: 2% of each unit's cell
+# area, and 4% for the units at the block's ports, whose function follows the
+# neighbouring blocks. Every spare is LVT, the flavour that most paths use.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_TILE_PITCH      = 30
+export SPARE_TILE_MIN_LOGIC  = 5
+export SPARE_SHARE           = 2
+export SPARE_PORT_SHARE      = 4
+export SPARE_PORT_UNITS      = u_dec_port u_det_port u_apb_regs
+export SPARE_TIE_CELL        = TIELOx1_ASAP7_75t_L
+export SPARE_KIT             = 2 INVx2_ASAP7_75t_L  1 BUFx2_ASAP7_75t_L   1 BUFx4_ASAP7_75t_L \
+                               1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L \
+                               1 NAND3x1_ASAP7_75t_L 1 NOR3x1_ASAP7_75t_L \
+                               1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x2_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L \
+                               1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L
