@@ -3,6 +3,9 @@
 ECO_PERIOD        ?= 909.0
 ECO_SETUP_MARGIN  ?= 10
 ECO_HOLD_MARGIN   ?= 2
+# Revision B's raised revision stays metal-only on the spare base: its round
+# fails where a repair would resize or add cells
+ECO_METAL_ONLY    ?= $(if $(filter b,$(REVISION)),1,0)
 ECO_START_DIR      = $(ROUTED_DIR)
 ECO_VARIANT        = $(if $(REVISION_TAG),$(REVISION)_raised,raised)
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/ilb/$(ECO_VARIANT)
@@ -25,14 +28,14 @@ eco: $(ECO_DIR)/ilb.gds
 
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	$(call update_stamp,eco period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) fill=$(ECO_FILL_CELLS))
+	$(call update_stamp,eco period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) metal_only=$(ECO_METAL_ONLY) fill=$(ECO_FILL_CELLS))
 
 $(ECO_DIR)/ilb.gds: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/ilb/$(ECO_VARIANT) $(FLOW_BUILD)/objects/asap7/ilb/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports
 	$(call extract_layout,$(ECO_START_DIR)/ilb.def,$(ECO_DIR)/start.spef,$(ECO_DIR)/start_extract.log)
 	@echo "eco: round 1 at $(ECO_PERIOD) ps"
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=1 ECO_PERIOD=$(ECO_PERIOD) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_START_DB=$(ECO_START_DIR)/ilb.odb ECO_START_SPEF=$(ECO_DIR)/start.spef ECO_SDC=$(FLOW_SDC) \
 	ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT_DIR=$(ECO_DIR)/reports \

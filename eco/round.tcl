@@ -77,6 +77,11 @@ foreach inst [$block getInsts] {
 lassign $before setup setup_total hold hold_total
 set after $before
 set repaired 0
+if { ($setup < $setup_goal || $hold < $hold_goal) && $::env(ECO_METAL_ONLY) } {
+  puts [format "eco: round %s misses its goals (setup %.1f, hold %.1f ps) and may change metal only" \
+    $round $setup $hold]
+  exit 1
+}
 if { $setup < $setup_goal || $hold < $hold_goal } {
   set repaired 1
   remove_fillers
