@@ -54,19 +54,21 @@ endif
 CHANGE_READING_FROM    ?= $(FINAL_DIR)
 CHANGE_READING_DIR      = build/reading/change_$(notdir $(CHANGE_READING_FROM))
 CHANGE_READING_PERIODS := 943.3 909.0 800.0
+CHANGE_READING_REACH   ?= 30
 
 .PHONY: change-reading
 change-reading: $(CHANGE_READING_FROM)/ilb.gds
 	mkdir -p $(CHANGE_READING_DIR)
 	status=0; pids=""; for period in $(CHANGE_READING_PERIODS); do \
 	  READING_DESIGN=$(CHANGE_READING_FROM)/ilb.def READING_SPEF=$(CHANGE_READING_FROM)/ilb.spef \
-	  READING_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) READING_PERIOD=$$period \
+	  READING_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) READING_PERIOD=$$period READING_REACH=$(CHANGE_READING_REACH) \
 	  READING_REPORT=$(CHANGE_READING_DIR)/slack_$$period.csv \
 	    $(OPENROAD) -threads 2 -exit scripts/change_reading.tcl > $(CHANGE_READING_DIR)/slack_$$period.log 2>&1 & \
 	  pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for period in $(CHANGE_READING_PERIODS); do grep '^change_reading: .* bit ' $(CHANGE_READING_DIR)/slack_$$period.log \
 	  | sed "s/^change_reading:/change_reading: $$period ps/"; done; \
+	grep '^change_reading: .* spare kits' $(CHANGE_READING_DIR)/slack_943.3.log; \
 	exit $$status
 
 # Equivalence of revision B's routed netlist with revision B's RTL
@@ -78,3 +80,11 @@ equiv-b: $(CHANGE_DIR)/ilb.gds $(REV_B_SYN_DIR)/ilb.v
 # Supply grid below M8 and macros of revision B against release 1.3's base
 frozen-layout-b: $(CHANGE_DIR)/ilb.gds
 	$(MAKE) --no-print-directory frozen-layout FROZEN_BASE_DEF=$(FINAL_DIR)/ilb.def FROZEN_REVISION_DEF=$(CHANGE_DIR)/ilb.def
+
+# Spares of the base: the distance from the logic to each type, and what
+# revision B's change used of them and changed in the layers
+.PHONY: spare-reading
+spare-reading: $(FINAL_DIR)/ilb.gds $(CHANGE_DIR)/ilb.gds
+	python3 scripts/spare_reading.py plan $(FINAL_DIR)/ilb.def
+	grep '^eco: spares used' $(CHANGE_DIR)/change.log
+	python3 scripts/spare_reading.py layers --base $(FINAL_DIR)/ilb.def --revision $(CHANGE_DIR)/ilb.def --metal-only

@@ -102,6 +102,56 @@ foreach bit {0 1 2 3} {
 }
 close $out
 
+# Count the spare kits within reach of each place: the kits whose cells lie
+# within the reach of an endpoint of the place's bit 0, or of the port's
+# driver for a change after the output register
+set reach [expr { $::env(READING_REACH) * 1000 }]
+set kit_places [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^(spare_\d+_\d+_\d+)_} [$inst getName] -> kit] } {
+    set box [$inst getBBox]
+    dict lappend kit_places $kit [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+proc cell_place { cell } {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+set place_points [dict create]
+foreach place {subtract lane} {
+  foreach pin [dict get $groups $place,0] {
+    dict lappend place_points $place [cell_place [get_cells -of_objects $pin]]
+  }
+}
+foreach port $ports {
+  regexp {\[(\d+)\]} [get_full_name $port] -> index
+  if { $index % 4 == 0 } {
+    set driver [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+    dict lappend place_points output [cell_place [get_cells -of_objects $driver]]
+  }
+}
+dict for {place points} $place_points {
+  set kits 0
+  dict for {kit cells} $kit_places {
+    set near 0
+    foreach cell $cells {
+      lassign $cell x y
+      foreach point $points {
+        lassign $point px py
+        if { abs($px - $x) + abs($py - $y) <= $reach } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        break
+      }
+    }
+    incr kits $near
+  }
+  puts [format "change_reading: %-8s %d spare kits within %s um of its bit-0 endpoints" $place $kits $::env(READING_REACH)]
+}
+
 # Show the worst path into bit 0 at each place
 foreach place {subtract lane} {
   set pins [dict get $groups "$place,0"]

@@ -159,7 +159,30 @@ frozen-layout-selftest:
 	@$(call frozen_case,truncated,$(FROZEN_CASES)/truncated.def,2,^compare_frozen_layout: ERROR .* ends inside SPECIALNETS)
 	@echo "FROZEN LAYOUT SELFTEST PASS"
 
-checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest flow-vs-signoff-selftest frozen-layout-selftest
+# The spare reading counts a rewiring's layers, and fails a metal-only change
+# that moves a cell
+SPARE_CASES = $(CHECKS_BUILD)/spare_cases
+.PHONY: spare-reading-selftest
+spare-reading-selftest:
+	@mkdir -p $(SPARE_CASES)
+	@for name in rewired moved; do \
+	  sed -f tests/cases/spare_layers_$$name.sed tests/cases/spare_layers_base.def > $(SPARE_CASES)/$$name.def || exit 1; done
+	@echo "spare reading selftest: a rewired spare must pass on M2 to M3"
+	@python3 scripts/spare_reading.py layers --base tests/cases/spare_layers_base.def \
+	  --revision $(SPARE_CASES)/rewired.def --metal-only > $(SPARE_CASES)/rewired.txt 2>&1 || \
+	  { cat $(SPARE_CASES)/rewired.txt; echo "SPARE READING SELFTEST FAIL: the rewired case failed"; exit 1; }
+	@grep -q "lowest layer changed M2, highest M3" $(SPARE_CASES)/rewired.txt || \
+	  { cat $(SPARE_CASES)/rewired.txt; echo "SPARE READING SELFTEST FAIL: the rewired case read other layers"; exit 1; }
+	@echo "spare reading selftest: a moved spare must fail"
+	@if python3 scripts/spare_reading.py layers --base tests/cases/spare_layers_base.def \
+	  --revision $(SPARE_CASES)/moved.def --metal-only > $(SPARE_CASES)/moved.txt 2>&1; then \
+	  echo "SPARE READING SELFTEST FAIL: the moved case passed"; exit 1; fi
+	@grep -q "FAIL 1 cells changed in a metal-only change, the first spare_00_00_0_nand2x1_0" $(SPARE_CASES)/moved.txt || \
+	  { cat $(SPARE_CASES)/moved.txt; echo "SPARE READING SELFTEST FAIL: the moved case failed for another reason"; exit 1; }
+	@echo "SPARE READING SELFTEST PASS"
+
+checks-selftest: scan-shift-selftest reset-x-selftest stall-figure-selftest flow-vs-signoff-selftest frozen-layout-selftest \
+                 spare-reading-selftest
 
 # In CI the placed netlist stands in for the final one
 checks-ci: checks-selftest reset-x scan-shift
