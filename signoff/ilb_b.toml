@@ -23,16 +23,16 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# Frozen against release 1.3's routed base database
-# The change adds one clamp cell to each nibble of the decoder port's lanes
-# and routes its nets. Ports, pins and their order, outline, clock tree and
-# the M8 and M9 supply grid stay as they are; make frozen-layout compares the
-# supply nets below M8 and the macros.
+# Frozen against base S's routed database
+# The change only connects spare cells of the base: every cell, fill and tie
+# cell included, keeps its master and place. Ports, pins and their order,
+# outline, clock tree and the M8 and M9 supply grid stay as they are; make
+# frozen-layout-b compares the supply nets below M8 and the macros.
 [frozen]
 start = "build/final/ilb.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V8"]
-reason = "revision B is a functional ECO on release 1.3's routed base database"
+reason = "revision B is a metal-only change on the spare cells of base S's routed database"
 
 # Targets of the change
 # The change and its repairs touch at most 3% of the placed cells.

@@ -28,9 +28,10 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
 # Frozen against the database of revision B
-# The ECO rounds may size, swap Vt, buffer and move cells. Function, ports,
-# pins, outline, clock tree and the M8 and M9 supply grid stay as they are;
-# make frozen-layout compares the supply nets below M8 and the macros.
+# The ECO rounds may size, swap Vt, buffer and move cells, so the fast grade
+# needs new base layers. Function, ports, pins, outline, clock tree and the
+# M8 and M9 supply grid stay as they are; make frozen-layout compares the
+# supply nets below M8 and the macros.
 [frozen]
 start = "build/eco_b/ilb.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]

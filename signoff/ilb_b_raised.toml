@@ -26,14 +26,16 @@ workload = "+test=workload +period_ns=0.909"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# Frozen against the database of revision B
-# The ECO may size, swap Vt, buffer and move cells. Function, ports, pins,
-# outline, clock tree and the M8 and M9 supply grid stay as they are.
+# Frozen against base S's routed database
+# The raised revision is revision B's metal-only database at the raised
+# clock, with any repair made of spare cells and wires. It is judged against
+# base S, which every revision of revision B comes from, with the keep list
+# of revision B's base.
 [frozen]
-start = "build/eco_b/ilb.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/final/ilb.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V8"]
-reason = "the raised revision is a timing ECO on the frozen database of revision B"
+reason = "the raised revision is revision B's metal-only change on base S, timed at 909.0 ps"
 
 # Targets of the raised revision
 # The core clock runs at 909.0 ps, and all rounds together touch at most 3%

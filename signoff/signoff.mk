@@ -38,11 +38,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MAIN   = signoff/ilb$(REVISION_TAG).toml
 SIGNOFF_STEPS_a = clock-report slvt-share scan-shift reset-x bench stall-figure hold-buffers signoff-raised signoff-grade \
                   slack-totals grade-cells path-classes frozen-layout final-equiv eco-equiv eco-grade-equiv
-SIGNOFF_STEPS_b = clock-report slvt-share scan-shift reset-x bench-b stall-figure hold-buffers signoff-raised signoff-grade \
+SIGNOFF_STEPS_b = signoff-base clock-report slvt-share scan-shift reset-x bench-b stall-figure hold-buffers signoff-raised signoff-grade \
                   slack-totals grade-cells path-classes frozen-layout frozen-layout-b final-equiv equiv-b eco-equiv \
                   eco-grade-equiv change-proof change-proof-case
 SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_$(REVISION))
 SIGNOFF_LAYOUTS_b = build/syn_b/ilb.v build/eco_b/ilb.gds
+
+# Base S, with its spare cells unused, signed off with function A
+.PHONY: signoff-base
+signoff-base: build/final/ilb.gds
+	@echo "signoff-base: every check on base S with function A"
+	signoff run signoff/ilb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ilb
 
 .PHONY: signoff-layouts
 signoff-layouts: build/syn/ilb.v $$(FLOW_BUILD)/floorplan_check.ok build/final/ilb.def build/final/ilb.gds \
