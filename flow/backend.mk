@@ -71,9 +71,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_route_check.tcl
 # After routing
 # flow/route_repair.tcl evens out the clock tree to the skew target by cell
 # size (late arrivals at the slow corner, which a tree of one flavour
-# carries to the other corners), repairs hold below the floor, and recovers
-# leakage down to the setup floor. The stock power recovery stays off. The
-# target lies 2 ps under the plan's 30 ps, and no clock edge may pass the
+# carries to the other corners), sizes up the drivers of data edges over
+# 300 ps (20 ps under the library's limit), repairs hold below the floor, and
+# recovers leakage down to the setup floor. The stock power recovery stays
+# off. The target lies 2 ps under the plan's 30 ps, and no clock edge may pass the
 # clock slew limit. The floor keeps the worst setup slack at SS above the
 # 62.3 ps of release 1.2: at 40 ps, recovery took an input path to 47.8 ps.
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_repair.tcl
@@ -81,6 +82,7 @@ export RECOVER_POWER         = 0
 export CLOCK_SKEW_TARGET     = 28
 export CLOCK_LEAF_SLEW_LIMIT = 60
 export ROUTED_HOLD_FLOOR     = 2
+export ROUTED_SLEW_LIMIT     = 300
 export RECOVERY_SLACK_FLOOR  = 65
 export RECOVERY_SLEW_LIMIT   = 200
 export RECOVERY_SLVT_LIMIT   = 20

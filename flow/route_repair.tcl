@@ -49,6 +49,79 @@ global_route -start_incremental
 set resized [balance_clock_tree routed $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_LEAF_SLEW_LIMIT) 8]
 report_routed_timing "after clock balance"
 
+# Size up the drivers of data edges that pass the slew limit on the
+# extracted wires. The placer's and router's estimates miss a few long nets
+# that sign-off reads over the library's 320 ps.
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc drive_of { master } {
+  if { ![regexp {x(p?)(\d+)(?:p(\d+))?f?_ASAP7_75t_} $master -> fraction whole part] } {
+    return 0
+  }
+  if { $fraction eq "p" } {
+    return "0.$whole"
+  }
+  return [expr { $whole + ($part eq "" ? 0 : "0.$part") }]
+}
+proc larger_master { db master } {
+  if { ![regexp {^(.*?)x[p0-9]+f?(_ASAP7_75t_[A-Z]+)$} $master -> family suffix] } {
+    return ""
+  }
+  set drive [drive_of $master]
+  set best ""
+  set best_drive 1e9
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { ![regexp "^${family}x\[0-9\]+f?${suffix}\$" $name] } {
+        continue
+      }
+      set candidate_drive [drive_of $name]
+      if { $candidate_drive >= 2 * $drive && $candidate_drive < $best_drive } {
+        set best $name
+        set best_drive $candidate_drive
+      }
+    }
+  }
+  return $best
+}
+set slew_limit [expr { $::env(ROUTED_SLEW_LIMIT) }]
+set slow_drivers [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "" || [sta::is_clock $pin] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $slew_limit } {
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver isOutputSignal] } {
+          dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+        }
+      }
+    }
+  }
+}
+set sized_for_slew 0
+dict for {name inst} $slow_drivers {
+  set larger [larger_master $db [[$inst getMaster] getName]]
+  if { $larger eq "" || [$inst isDoNotTouch] } {
+    utl::warn FLW 826 "Slew repair: $name ([[$inst getMaster] getName]) can't be sized up."
+    continue
+  }
+  $inst swapMaster [$db findMaster $larger]
+  incr sized_for_slew
+}
+utl::info FLW 825 "Slew repair: $sized_for_slew drivers of edges over $slew_limit ps sized up."
+incr resized $sized_for_slew
+
 # Repair what the extracted wires break, then route the changed nets again
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
