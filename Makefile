@@ -314,6 +314,7 @@ hold-classes: $(ROUTED_DIR)/ilb.gds
 	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DIR=$(HOLD_DIR) HOLD_SIGNOFF_FACTS=$(if $(wildcard $(HOLD_FACTS)),$(HOLD_FACTS),none) \
 	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/hold_classes.tcl > $(HOLD_DIR).log 2>&1 || \
 	  { tail -n 20 $(HOLD_DIR).log; exit 1; }
+	grep '^hold_classes: scan links' $(HOLD_DIR).log
 	sed -n 1,40p $(HOLD_DIR)/hold_classes.txt
 
 # Hold buffers of the routed netlist, and those on scan links

@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
 }
 set on_links [dict create]
 set links 0
+set scan_links {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
@@ -103,11 +104,14 @@ foreach inst [$block getInsts] {
     set master [[$source getMaster] getName]
     if { [string match SDFH* $master] } {
       incr links
+      set count 0
       foreach name $path {
         if { [dict exists $hold $name] } {
           dict set on_links $name 1
+          incr count
         }
       }
+      lappend scan_links [list $source $inst $count]
       break
     }
     set input [$source findITerm A]
@@ -134,6 +138,45 @@ foreach name [lsort -dictionary [dict keys $hold]] {
 }
 puts "hold_classes: [dict size $hold] hold buffers, [dict size $on_links] of them on $links scan links,\
   [llength $buffers] elsewhere"
+
+# Sort the scan links by the clock leaves of their two flops: the same leaf
+# driver, two leaves of one pair or of the top, or two pairs
+proc link_pair { inst } {
+  if { [regexp {^g_pair\\?\[([0-9]+)\\?\]\.} [$inst getName] -> pair] } {
+    return $pair
+  }
+  return top
+}
+proc clock_leaf { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set driver [driver_of $net]
+  return [expr { $driver eq "" ? [$net getName] : [$driver getName] }]
+}
+set link_classes [dict create]
+foreach link $scan_links {
+  lassign $link launch capture count
+  if { [clock_leaf $launch] eq [clock_leaf $capture] } {
+    set class "same leaf"
+  } elseif { [link_pair $launch] eq [link_pair $capture] } {
+    set class "across leaves"
+  } else {
+    set class "across pairs"
+  }
+  if { ![dict exists $link_classes $class] } {
+    dict set link_classes $class [list 0 0 0]
+  }
+  lassign [dict get $link_classes $class] total buffered used
+  dict set link_classes $class [list [incr total] [expr { $buffered + ($count > 0) }] [expr { $used + $count }]]
+}
+foreach class {"same leaf" "across leaves" "across pairs"} {
+  if { [dict exists $link_classes $class] } {
+    lassign [dict get $link_classes $class] total buffered used
+    puts [format "hold_classes: scan links %-13s %6d links, %5d with hold buffers, %5d buffers" $class $total $buffered $used]
+  }
+}
 
 # Take the reference pin of the port delays, which the SDC helper chose
 set port_reference [dict create]
