@@ -3,8 +3,8 @@ Design review
 
 This table holds every fault that the reviews of the plan showed with a
 failing case (R1 to R12 from the first review, S1 to S3 from the second,
-B1 to B5 from the review of revision B's plan), with its fix and the test or
-run that covers it. A cover marked "pending" has
+B1 to B5 from the review of revision B's plan, P1 to P5 from the review of
+the spare plan), with its fix and the test or run that covers it. A cover marked "pending" has
 not run yet. The bench results are from ``make bench``, and the models'
 from ``make model``.
 
@@ -241,3 +241,85 @@ count of 384 changed registers, and hold. The table holds what failed.
      - Corrected.
      - none needed
 
+
+Spare plan
+----------
+
+The spare plan (the section "Spare cells" of :doc:`spec`) was reviewed
+before any layout work against the requirements, release 1.4's change and
+the plan alone. The reviewer worked five cases through it on paper: the
+clamp on the decoder port's lanes from spares alone, a driver too weak for
+its new loads when no cell may be resized, a spare flop in scan shift, the
+raised and fast revisions on the metal-only database, and the frozen check's
+keep list. Each case showed a fault. The reviewer's figures for the decoder
+port were estimates, since the plan's unit areas were not in the documents
+given. The table gives each fault, what was done, and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - P1
+     - The clamp needs about three gates a nibble (a NOR2, an AO21 and an
+       AOI21), 187 in all. With one of each in a kit, the decoder port's
+       share (estimated at 13 kits) can't supply 64 nibbles, and a kit at a
+       tile's centre stands up to 30 to 60 um from the loads.
+     - serious
+     - The plan stays. The decoder port holds 1,519 um2 of cells, not the
+       estimated 600, and its tiles hold 35 kits within 30 um of the lane
+       endpoints. The change takes up to three recipes a kit (two nibbles
+       from one kit where it can, on the complements' NAND2 and OAI21 or
+       AOI21 and OA21), so 64 nibbles take 188 spares of 30 kits.
+     - ``make change-reading`` (kits within reach of each place);
+       ``make eco-b`` (spares used, kits and largest distance, run record
+       "Revision B on the spares of base S")
+   * - P2
+     - A spare buffer at a tile's centre does not relieve a weak driver,
+       which still drives the wire to the cluster, and two buffers a kit
+       cannot serve 183 drivers.
+     - serious
+     - Seen in the first trial: with the clamps placed at their loads, 188
+       lane drivers slowed by more than 25 ps, and buffering them from the
+       nearest kits made the worst edge 794 ps. The change now takes the
+       kit nearest the lane bits' drivers, feeds the clamp from the
+       complements, so the lane inverters (the weakest drivers) get no new
+       load, and gives a spare buffer only to a driver whose edge passes
+       250 ps, from a kit within 20 um of it.
+     - ``make eco-b`` (1 driver buffered, no edge over 250 ps, lane
+       endpoints timed at the three clocks)
+   * - P3
+     - The plan's reason for having no spare flops assumed they would be
+       added after the tree and the chains. A flop put in with the base
+       would be balanced and stitched like any other.
+     - medium
+     - The reason is corrected: the spares go in after global placement,
+       after the chains are stitched, so a flop there would stand outside
+       every chain. The plan still holds no flops, and a fix that needs a
+       state bit costs new base layers, as the plan says.
+     - ``make scan-shift`` on base S (every chain shifts; chain lengths as
+       release 1.3's)
+   * - P4
+     - A used spare keeps its keep flag by name, so the fast grade's
+       timing ECO could not size or swap the clamp on the failing lane
+       paths at 800.0 ps.
+     - medium
+     - The change clears the keep flag of every spare that it uses, so later
+       rounds treat it as any other cell. Unused spares stay kept.
+     - ``make eco-grade`` on revision B (round 1 reaches the goal at
+       800.0 ps, run record "Revisions of revision B on base S")
+   * - P5
+     - With the repair of P2 unworkable, the only repair left would be
+       release 1.4's, whose resized drivers and shifted cells fail
+       ``base_layers`` and ``placement``.
+     - serious
+     - Follows from P2. The change resizes, moves and refills nothing, and
+       fails its own count otherwise; ``scripts/spare_reading.py`` fails a
+       layout in which any cell changed.
+     - sign-off's ``frozen`` check of revision B's base and raised
+       revision with ``base_layers`` kept (passes); ``make spare-reading``
