@@ -1,4 +1,4 @@
-# Proof of revision B's change against release 1.3
+# Proof of revision B's change against its base
 
 CHANGE_PROOF_BASE    ?= build/final/ilb.v
 CHANGE_PROOF_NETLIST ?= build/eco_b/ilb.v
@@ -33,7 +33,7 @@ change-proof: $(CHANGE_PROOF_BASE) $(CHANGE_PROOF_NETLIST) $(CHANGE_POINTS)
 	$(SYNTH_CMD) ref --top ilb -G WQ_DEPTH=$(EQCHECK_DEPTH) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  --remove-port scan_out --findings $$work/ref/findings.txt -o $$work/ref/ilb_ref.v $(EQCHECK_RTL) \
 	  > $$work/ref/ref.log 2>&1 || { tail -n 5 $$work/ref/ref.log; exit 1; }; \
-	echo "change-proof: release 1.3 from $(CHANGE_PROOF_BASE)"; \
+	echo "change-proof: the base from $(CHANGE_PROOF_BASE)"; \
 	python3 tools/remove_ports.py $(CHANGE_PROOF_BASE) $$work/base/ports.v --top ilb --port scan_out; \
 	python3 tools/merge_gate_copies.py $$work/base/ports.v $$work/base/ilb.v; \
 	echo "change-proof: revision B from $(CHANGE_PROOF_NETLIST)"; \
@@ -60,7 +60,7 @@ change-proof: $(CHANGE_PROOF_BASE) $(CHANGE_PROOF_NETLIST) $(CHANGE_POINTS)
 	python3 $(CHANGE_PROOF_PY) rest --report $$work/rest.json --log $$work/rest.log --exit-code $$rest || status=1; \
 	rm -rf $$work/base_cut $$work/net_cut; \
 	if [ $$status -ne 0 ]; then echo "change-proof: FAIL"; exit 1; fi; \
-	echo "change-proof: revision B differs from release 1.3 exactly at the $$(grep -vc '^#' $(CHANGE_POINTS)) named registers"
+	echo "change-proof: revision B differs from the base exactly at the $$(grep -vc '^#' $(CHANGE_POINTS)) named registers"
 
 # Case of the proof: revision B with the D input of one more register
 # inverted must fail, and both runs must name that register

@@ -45,5 +45,5 @@ CHECK_SYNTH     = $(SYNTH_CMD) --top $(1) $(addprefix --lib ,$(SYN_LIBS)) --thre
 # Equivalence
 EQUIV_CMD      ?= eqcheck
 
-# Proof of revision B against release 1.3
+# Proof of revision B against its base
 include tools/change_proof.mk
