@@ -40,7 +40,7 @@ SIGNOFF_STEPS_a = clock-report slvt-share scan-shift reset-x bench stall-figure 
                   slack-totals grade-cells path-classes frozen-layout final-equiv eco-equiv eco-grade-equiv
 SIGNOFF_STEPS_b = signoff-base clock-report slvt-share scan-shift reset-x bench-b stall-figure hold-buffers signoff-raised signoff-grade \
                   slack-totals grade-cells path-classes frozen-layout frozen-layout-b final-equiv equiv-b eco-equiv \
-                  eco-grade-equiv change-proof change-proof-case
+                  eco-grade-equiv change-proof change-proof-case spare-reading
 SIGNOFF_STEPS ?= $(SIGNOFF_STEPS_$(REVISION))
 SIGNOFF_LAYOUTS_b = build/syn_b/ilb.v build/eco_b/ilb.gds
 
