@@ -326,12 +326,18 @@ hold-buffers: $(ROUTED_DIR)/ilb.gds
 slvt-share: $(ROUTED_DIR)/ilb.gds
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/ilb.v --limit 20
 
-# Picture of the routed design
-routed-picture: doc/images/ilb_routed.png
+# Picture of the revision's routed design, with its spare kits marked: white
+# where unused, yellow where the change drives a load from them
+ROUTED_PICTURE = doc/images/ilb_routed.png
+DIE_SIZE      := $(shell sed -n 's/^export DIE_AREA *= *0 0 *\([0-9.]*\) 0 .* 0 \([0-9.]*\)$$/\1 \2/p' flow/config.mk)
+routed-picture: $(ROUTED_PICTURE)
 
-doc/images/ilb_routed.png: $(FINAL_DIR)/ilb.gds flow/routed_picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(FINAL_DIR)/ilb.def PICTURE=$@ \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl
+$(ROUTED_PICTURE): $(ROUTED_DIR)/ilb.gds flow/routed_picture.tcl scripts/mark_spares.py
+	mkdir -p build/picture
+	PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DEF=$(ROUTED_DIR)/ilb.def PICTURE=build/picture/routed.png PICTURE_WIDTH=1300 \
+	SPARE_LIST=build/picture/kits.txt QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/routed_picture.tcl \
+	  > build/picture/routed.log 2>&1 || { tail -n 20 build/picture/routed.log; exit 1; }
+	python3 scripts/mark_spares.py build/picture/routed.png build/picture/kits.txt --die $(DIE_SIZE) --output $@
 
 # Hand-off views: GDS, LEF, Liberty and constraints at each corner, netlist,
 # SPEF and DEF, of one revision: base, raised or fast
@@ -395,13 +401,14 @@ handoff-sdc-%:
 # Comparison of the hand-off views with the block
 -include scripts/views.mk
 
-# Picture of the placed design, and a small copy for the README
+# Picture of the placed design, and a small copy of the routed one for the
+# README
 SMALL_PICTURE = doc/images/ilb_small.png
 
 .PHONY: picture
 picture: $(PICTURE) $(SMALL_PICTURE)
 
-$(SMALL_PICTURE): $(PICTURE)
+$(SMALL_PICTURE): $(ROUTED_PICTURE)
 	convert $< -resize 420x $@
 
 $(FLOW_BUILD)/picture.sha256: $(PLACED_DEF) flow/picture.tcl FORCE
