@@ -157,6 +157,7 @@ proc clock_leaf { inst } {
 }
 set link_classes [dict create]
 set link_skews [dict create]
+set link_spreads [dict create]
 foreach link $scan_links {
   lassign $link launch capture count
   if { [clock_leaf $launch] eq [clock_leaf $capture] } {
@@ -169,11 +170,14 @@ foreach link $scan_links {
   if { ![dict exists $link_classes $class] } {
     dict set link_classes $class [list 0 0 0]
     dict set link_skews $class {}
+    dict set link_spreads $class {}
   }
   if { $count > 0 } {
     set launch_pin [sta::find_pin [$launch getName]/CLK]
     set capture_pin [sta::find_pin [$capture getName]/CLK]
     dict lappend link_skews $class [expr { [get_property $capture_pin arrival_min_rise] - \
+      [get_property $launch_pin arrival_min_rise] }]
+    dict lappend link_spreads $class [expr { [get_property $capture_pin arrival_max_rise] - \
       [get_property $launch_pin arrival_min_rise] }]
   }
   lassign [dict get $link_classes $class] total buffered used
@@ -183,9 +187,11 @@ foreach class {"same leaf" "across leaves" "across pairs"} {
   if { [dict exists $link_classes $class] } {
     lassign [dict get $link_classes $class] total buffered used
     set skews [lsort -real [dict get $link_skews $class]]
+    set spreads [lsort -real [dict get $link_spreads $class]]
     set median [expr { [llength $skews] > 0 ? [format %.1f [lindex $skews [expr { [llength $skews] / 2 }]]] : "-" }]
-    puts [format "hold_classes: scan links %-13s %6d links, %5d with hold buffers, %5d buffers, median skew %s ps" \
-      $class $total $buffered $used $median]
+    set spread [expr { [llength $spreads] > 0 ? [format %.1f [lindex $spreads [expr { [llength $spreads] / 2 }]]] : "-" }]
+    puts [format "hold_classes: scan links %-13s %6d links, %5d with hold buffers, %5d buffers, median skew %s ps, late capture %s ps" \
+      $class $total $buffered $used $median $spread]
   }
 }
 
