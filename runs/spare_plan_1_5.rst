@@ -62,7 +62,7 @@ scan links and 1,704 elsewhere, against release 1.3's 3,543 (1,059 and
 2,484) and release 1.2's 5,111 (893 and 4,218). ``make hold-classes`` at FF
 sorted them on the three layouts, rebuilt from the commits of releases 1.2
 and 1.4 (whose base is release 1.3's, final DEF ``a62c3aea…``) and on base S.
-The script of commit 2f2ab36 read all three.
+The script of commit 3ef12ae read all three.
 
 Scan links, by the clock leaves of their two flops:
 
@@ -128,6 +128,6 @@ are spare at the present skew, as nearly all of them were in release 1.3
 Not checked
 -----------
 
-The hold reading of release 1.2 used the script of commit 2f2ab36 directly,
+The hold reading of release 1.2 used the script of commit 3ef12ae directly,
 since 1.2's commit has no ``make hold-classes``. The shared clock point of
 each scan link was not read.
