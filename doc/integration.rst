@@ -12,8 +12,8 @@ Three revisions of the block are built from one floorplan. The base
 revision runs the core clock at 1.06 GHz, the raised revision at 1.10 GHz and
 the fast grade at 1.25 GHz. Outline, pins, power grid and clock tree are the
 same in all three, so you can swap one instance's views for another's
-without changing the chip's floorplan. Release 1.4 ships all three in
-function revision B, described next.
+without changing the chip's floorplan. Release 1.5 ships all three in
+function revision B, described next, on base S, the base with spare cells.
 
 Revision B
 ----------
@@ -25,19 +25,40 @@ a decoder that takes sign and magnitude with three magnitude bits can take
 every nibble as it comes. Every other value reads as in revision A.
 
 The chip sees nothing else change. The ports, their pins and order, the
-outline, the LEF, the power grid and the clock tree are release 1.3's, and
-every port moves on the same cycle. The detector port, the extrinsics that
-the decoder writes and that return to the detector, and the APB registers
-behave as before. ``dec_rd_data`` still leaves the block straight from the
-decoder port's output register, because the clamp sits ahead of it, so the
-port's clock-to-output is unchanged. The clamp adds 123 cells (0.25% of the
-placed cells) and no power that the workload shows (62.0 mW at TT in both
-releases, with the SRAMs at their Liberty view). The hand-off views are written again from
-revision B's databases, and their port slacks are within 1 ps of release
-1.3's (Views below). A decoder that relied on reading -8 must be changed.
-Scan patterns for the 384 changed registers (bit 0 of each lane nibble in
-the five FIFO entries and in the output register) need new expected values,
+outline, the power grid and the LEF are release 1.3's (the pins of base S's
+DEF are release 1.3's byte for byte), and every port moves on the same cycle.
+The detector port, the extrinsics that the decoder writes and that return to
+the detector, and the APB registers behave as before. ``dec_rd_data`` still
+leaves the block straight from the decoder port's output register, because
+the clamp sits ahead of it, so the port's clock-to-output is unchanged. The
+hand-off views are written again from revision B's databases on base S
+(Views below). A decoder that relied on reading -8 must be changed. Scan
+patterns for the 384 changed registers (bit 0 of each lane nibble in the
+five FIFO entries and in the output register) need new expected values,
 since their captured values change.
+
+Spare cells
+-----------
+
+Base S carries 136 kits of spare gates, 2,312 cells and 236.0 um2, placed
+with the logic in every 30 um tile that holds logic (:doc:`spec`, section
+"Spare cells"). Their inputs are tied low and their outputs are open, so they
+draw leakage only. They raise the utilization over the L from 48.0% to
+48.3%, and the outline, pins, grid and macros stay release 1.3's. Base S was
+placed, stitched and routed again, so its scan chains keep their count and
+lengths (seven chains of 2,041 to 2,043 flops on ``clk``, one of 149 on
+``pclk``) but not their order: generate the scan patterns again for base S.
+
+Revision B is a metal-only change on base S. It connects 188 spares of 30
+kits in the decoder port's strip, and adds, removes, resizes and moves no
+cell. Its shapes differ from base S's on M1 to M7 and on the vias V1 to V6,
+so on a chip that has taped out base S, revision B costs those 13 masks and
+no base layer; M8, M9 and V8 are unchanged. The raised revision is the same
+database. The fast grade swaps 55 cells to SLVT, so it needs new base layers
+as well as the metal masks. A later fix that the spares can make costs the
+metal masks that it touches, usually M1 to M7 with their vias, since the
+spares' pins lie on M1; a fix that needs a register costs new base layers,
+since the plan holds no spare flops.
 
 Clocks
 ------
@@ -52,7 +73,7 @@ The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
 the mean clock arrival at the block's registers, and the detector and decoder
 must meet them outside the block. The arrivals at the registers of the
-routed base, from the clean-checkout run of release 1.3 (``make
+routed base, from the deciding run of release 1.5 on revision B (``make
 clock-report``), are these.
 
 .. list-table::
@@ -64,23 +85,23 @@ clock-report``), are these.
      - ``pclk``, earliest to latest
      - ``pclk``, mean
    * - SS
-     - 323.4 to 359.1 ps
-     - 337.6 ps
-     - 105.8 to 111.4 ps
-     - 107.8 ps
+     - 326.9 to 364.4 ps
+     - 342.7 ps
+     - 112.0 to 115.4 ps
+     - 113.8 ps
    * - TT
-     - 249.0 to 286.3 ps
-     - 265.0 ps
-     - 79.8 to 85.1 ps
-     - 81.8 ps
+     - 256.2 to 292.6 ps
+     - 269.0 ps
+     - 84.7 to 88.0 ps
+     - 86.3 ps
    * - FF
-     - 208.9 to 249.4 ps
-     - 227.0 ps
-     - 66.8 to 71.9 ps
-     - 68.8 ps
+     - 217.6 to 256.6 ps
+     - 230.4 ps
+     - 70.4 to 74.3 ps
+     - 72.5 ps
 
 The SRAM macros are clocked ahead of the registers of their pair, by at
-least 82.2 ps at TT and 69.4 ps at FF. The chip's tree sees only the
+least 85.8 ps at TT and 73.1 ps at FF. The chip's tree sees only the
 ``clk`` and ``pclk`` pins.
 
 Resets and reset sequencing
@@ -341,10 +362,12 @@ with the hand-off SDC's 5% derates they agree with the routed block within
 block").
 
 ``make handoff`` and ``make views-compare`` for the three revisions of
-revision B gave these references and port slacks for the base. They ran on
-release 1.4's deciding build (clean checkout of 65221ba). The registers
-are the ones nearest each corner's mean arrival, as sign-off takes them. Each
-slack is the worst of any port, in the block and in the view, in ps.
+revision B on base S gave these references and port slacks for the base.
+They ran on the development build of release 1.5, whose layouts the
+deciding run (clean checkout of 2f2ab36) rebuilt byte for byte. The
+registers are the ones nearest each corner's mean arrival, as sign-off takes
+them. Each slack is the worst of any port, in the block and in the view, in
+ps.
 
 .. list-table::
    :header-rows: 1
@@ -355,55 +378,56 @@ slack is the worst of any port, in the block and in the view, in ps.
      - Setup, block and view
      - Hold, block and view
    * - SS
-     - ``g_pair[8].u_pair.u_llr_queue.g_entry[1].u_entry.q[104]$_DFF_P_/CLK``
-     - ``u_apb_regs.u_counters.q[3]$_SDFF_PP0_/CLK``
-     - 84.6, 84.6 (``dec_rd_ready``)
-     - 5.8, 5.7 (``scan_in[3]``)
+     - ``g_pair[3].u_pair.u_llr_queue.g_entry[2].u_entry.q[19]$_DFF_P_/CLK``
+     - ``u_apb_regs.register_index[4]$_DFF_P_/CLK``
+     - 120.0, 120.1 (``dec_rd_ready``)
+     - 0.8, 0.6 (``dec_wr_data[241]``)
    * - TT
-     - ``u_dec_port.g_fifo[1].u_entry.q[130]$_DFF_P_/CLK``
-     - ``u_apb_regs.u_counters.q[55]$_SDFF_PP0_/CLK``
-     - 199.9, 199.9 (``dec_rd_ready``)
-     - 9.3, 9.3 (``apb_pwdata[0]``)
+     - ``u_dec_port.g_fifo[2].u_entry.q[126]$_DFF_P_/CLK``
+     - ``u_apb_regs.sts_irq$_SDFF_PP0_/CLK``
+     - 226.7, 226.6 (``dec_rd_ready``)
+     - 5.8, 5.8 (``dec_wr_data[241]``)
    * - FF
-     - ``u_dec_port.u_write_beat.q[130]$_DFF_P_/CLK``
-     - ``u_apb_regs.u_counters.q[4]$_SDFF_PP0_/CLK``
-     - 258.0, 258.0 (``dec_rd_ready``)
-     - 4.5, 4.6 (``apb_pwdata[0]``)
+     - ``g_pair[1].u_pair.u_extrinsic_queue.g_entry[2].u_entry.q[100]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_read_data.q[1]$_SDFF_PP0_/CLK``
+     - 283.2, 283.2 (``dec_rd_ready``)
+     - 5.3, 5.3 (``apb_pwdata[2]``)
 
 No port has negative hold in the block or in the views of any revision at
-any corner. The hold figures have no driver ahead of the inputs and the
-data changing at the mean clock arrival, so the chip needs no hold of its
-own at the block's inputs beyond what its driver gives. The worst hold of
-the base by group of ports, block and view, in ps:
+any corner. The thinnest is ``dec_wr_data[241]`` at SS, 0.8 ps in the block
+and 0.6 ps in the view, where release 1.4 read 21.3 ps for the decoder
+inputs, since base S was placed and repaired again; the cause at that input
+was not read. The hold figures have no driver
+ahead of the inputs and the data changing at the mean clock arrival, so the
+chip needs no hold of its own at the block's inputs beyond what its driver
+gives, and a driver with any clock-to-output covers the thin ones. The worst
+hold of the base by group of ports, block and view, in ps:
 
 =========================  =====  =============  =============  =============
 Ports                      Count  SS             TT             FF
 =========================  =====  =============  =============  =============
-APB inputs                 17     8.9, 8.8       9.3, 9.3       4.5, 4.6
-Decoder inputs             263    21.3, 21.1     15.0, 15.0     7.9, 7.9
-Detector inputs            36     38.2, 38.2     25.1, 25.1     13.6, 13.6
-Scan inputs                8      5.8, 5.7       11.1, 11.2     8.2, 8.3
-Decoder outputs            281    118.4, 118.4   80.6, 80.3     57.4, 57.4
-Detector outputs           36     116.7, 116.6   80.0, 79.9     57.7, 57.6
-Scan outputs               8      110.6, 110.5   75.0, 75.0     55.1, 55.1
-APB and status outputs     35     89.0, 89.1     60.7, 60.7     44.0, 44.0
+APB inputs                 17     18.1, 18.0     15.2, 15.3     5.3, 5.3
+Decoder inputs             263    0.8, 0.6       5.8, 5.8       6.5, 6.5
+Detector inputs            36     44.0, 43.8     28.8, 28.8     16.2, 16.2
+Scan inputs                8      2.8, 2.6       9.7, 9.7       10.7, 10.8
+Decoder outputs            281    101.5, 101.4   66.8, 66.5     45.4, 45.2
+Detector outputs           36     102.1, 102.0   70.0, 69.8     49.8, 49.6
+Scan outputs               8      113.4, 113.3   78.0, 78.0     58.3, 58.2
+APB and status outputs     35     91.7, 91.7     63.4, 63.4     46.5, 46.5
 =========================  =====  =============  =============  =============
 
-The raised database, which its ECO round left as the base layout of revision
-B, gave the same references and hold slacks, with the worst setup slack at
-65.8, 181.0 and 239.1 ps (block). The fast grade's views, from its own
-database at 800.0 ps, read the worst port setup slack at 53.5, 154.5 and
-203.1 ps at SS, TT and FF (``dec_rd_ready``) and the worst hold at 5.4 ps at
-SS (``scan_in[3]``), 9.3 and 4.5 ps, with the decoder inputs at 21.3, 14.6
-and 6.3 ps. Its reference at FF is another register than the base's
-(``g_pair[7].u_pair.u_llr_queue.g_entry[2].u_entry.q[130]$_DFF_P_/CLK``),
-since its round swapped cells to SLVT. Views and block agree within 1.0 ps
-at every port of every revision. The comparison prints every port's slack at
-each corner, block beside view, and keeps them in ``ports.tsv`` in its folder.
-Its sessions have no driver ahead of ``clk`` either, so the mean arrival at
-the registers reads 327.0 ps at SS, 258.4 ps at TT and 222.3 ps at FF from
-the pin, 5 to 11 ps sooner than under Clocks above, where the constraints'
-port driver is counted.
+The raised revision, which is revision B's database at 909.0 ps, gave the
+same references and hold slacks, with the worst setup slack at 101.1, 207.8
+and 264.3 ps (block). The fast grade's views, from its own database at
+800.0 ps, read the worst port setup slack at 42.1, 147.5 and 204.6 ps at SS,
+TT and FF (``dec_rd_ready``) and the worst hold at 1.6 ps at SS
+(``dec_wr_data[241]``), 5.4 and 5.3 ps. Its references at SS, TT and FF are
+other registers than the base's, since its round swapped cells to SLVT.
+Views and block agree within 1.0 ps at every port of every revision, and
+``runs/handoff_ports_1_5.tsv`` gives every port's setup and hold at SS, TT
+and FF in the three revisions. Its sessions have no driver ahead of ``clk``
+either, so the mean arrival at the registers reads 332.6 ps at SS, 262.5 ps
+at TT and 225.9 ps at FF from the pin.
 
 The hand-off SDC counts its port delays from clock pins of registers inside
 the block (``-reference_pin``), which a chip-level SDC cannot name. At the
@@ -426,59 +450,69 @@ Revisions
      - Sign-off
    * - base
      - 943.3 ps (1.06 GHz)
-     - ``build/final`` from ``make final``
-     - ``signoff/ilb.toml``
+     - ``build/eco_b`` from ``make eco-b`` on base S (``build/final``)
+     - ``signoff/ilb_b.toml``
    * - raised
      - 909.0 ps (1.10 GHz)
-     - ``build/eco`` from ``make eco``
-     - ``signoff/ilb_raised.toml``
+     - ``build/eco_b_raised`` from ``make eco``
+     - ``signoff/ilb_b_raised.toml``
    * - fast
      - 800.0 ps (1.25 GHz)
-     - ``build/eco_fast`` from ``make eco-grade``
-     - ``signoff/ilb_fast.toml``
+     - ``build/eco_b_fast`` from ``make eco-grade``
+     - ``signoff/ilb_b_fast.toml``
 
-The raised revision and the fast grade are timing ECOs on the base database.
-Their ports, pins, outline, clock tree and power grid are frozen, so every
-revision fits the same place in the chip. In the release the raised
-revision's ECO round touched no cell, so its database is the base layout with
-the core clock constrained at 909.0 ps. The fast grade's round swapped 9
-cells to faster ones (0.018% of the placed cells). Take each revision's views
-from its own ``make handoff HANDOFF_REVISION=...``.
+Revision B's base is the metal-only change on base S, and the raised
+revision is the same layout, whose round touched no cell, constrained at
+909.0 ps. The fast grade is a timing ECO on revision B's database that
+swapped 55 cells to SLVT (0.11% of the placed cells), which needs new base
+layers. Ports, pins, outline, clock tree and power grid are frozen, so every
+revision fits the same place in the chip. Take each revision's views from
+its own ``make handoff HANDOFF_REVISION=...``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - base
+     - raised
      - fast
    * - Setup WNS at SS, ``func``
-     - +70.4 ps
-     - +4.8 ps
-   * - Hold WNS at SS, TT, FF
-     - +22.4, +13.3, +5.9 ps
-     - +22.4, +13.3, +5.9 ps
-   * - Placed cells, cell area
-     - 49,246, 8,895.7 um2
-     - 49,246, 8,895.7 um2
+     - +52.7 ps
+     - +18.4 ps
+     - +5.1 ps
+   * - Hold WNS at SS, TT, FF, both modes
+     - +19.5, +8.3, +4.9 ps
+     - +19.5, +8.3, +4.9 ps
+     - +19.5, +8.3, +4.9 ps
+   * - Placed cells (spares), cell area
+     - 50,173 (2,312), 9,008.3 um2
+     - 50,173 (2,312), 9,008.3 um2
+     - 50,173 (2,312), 9,008.3 um2
    * - SLVT share
-     - 3.86%
-     - 3.88%
+     - 3.36%
+     - 3.36%
+     - 3.47%
    * - Hold buffers
-     - 3,543
-     - 3,543
+     - 2,404
+     - 2,404
+     - 2,404
    * - Power at TT on the workload, SRAMs at their Liberty view
-     - 62.0 mW (clock tree 5.3, other logic 3.0, SRAMs 53.7)
-     - 72.6 mW (clock tree 6.2, other logic 3.5, SRAMs 62.9)
+     - 61.7 mW (clock tree 5.1, other logic 3.0, SRAMs 53.7)
+     - 64.0 mW (clock tree 5.2, other logic 3.1, SRAMs 55.6)
+     - 72.3 mW (clock tree 5.9, other logic 3.5, SRAMs 62.9)
    * - Sign-off's power (3 mW a macro added for the drop)
-     - 116.0 mW
-     - 126.6 mW
+     - 115.7 mW
+     - 118.0 mW
+     - 126.3 mW
    * - Static IR drop at TT
-     - 1.07% (7.51 mV)
-     - 1.26% (8.79 mV)
+     - 1.05% (7.36 mV)
+     - 1.07% (7.49 mV)
+     - 1.14% (7.98 mV)
 
-The figures come from the clean-checkout run of aec5607. The power and drop
-figures are estimates, because the SRAM's Liberty has a typical view only,
-and each is taken on the workload at the revision's own clock.
+The figures come from the deciding run of release 1.5 (clean checkout of
+2f2ab36). The power and drop figures are estimates, because the SRAM's
+Liberty has a typical view only, and each is taken on the workload at the
+revision's own clock.
 
 Known limits
 ------------
@@ -495,7 +529,7 @@ Known limits
 - The kit has no antenna rules, so no antenna check was made. Nets that
   cross into the SRAM abstract have no antenna values either.
 - The clock tree misses the plan's register skew of 30 ps at every corner
-  (35.7 ps at SS, 37.3 ps at TT, 40.4 ps at FF) and meets its insertion
+  (37.5 ps at SS, 36.4 ps at TT, 38.9 ps at FF) and meets its insertion
   delay at TT (see Clocks above). Sign-off's own clock checks pass, with the
-  registers on port paths within 22.4 ps of the mean arrival.
+  registers on port paths within 26.1 ps of the mean arrival.
 

@@ -1,6 +1,185 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of the interleave buffer is commit 2f2ab36. Its layouts and
+every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
+run in a clean checkout of commit 2f2ab36, with an empty ``build/`` and an
+empty ``HOME``, and from the release run on the same build. The commits
+after 2f2ab36 add documents, run records, readings and the picture's
+generator. None of them changes the RTL, the patches, the constraints or the
+flow that builds the layouts.
+
+What changed
+~~~~~~~~~~~~
+
+- Base S: release 1.3's synthesized netlist and floorplan, byte for byte
+  (``44d82b1f…`` and ``cc826724…``), with kits of spare gates placed by
+  ``flow/spares.tcl`` after global placement, and release 1.3's flow from
+  there (:doc:`spec`, section "Spare cells"). A kit holds 16 LVT gates and
+  its own tie cell. Every 30 um tile that holds logic gets at least one,
+  and more by 2% of each unit's cell area, 4% in the port units: 136 kits,
+  2,312 cells and 236.0 um2, 2.8% of the logic area. The utilization over
+  the L rose from 48.0% to 48.3% on release 1.3's outline.
+- Revision B is now a metal-only change on base S (``make eco-b``,
+  ``eco/spare_change.tcl``). It connects 188 spares of 30 kits, buffers one
+  lane driver through a spare buffer, and adds, removes, resizes and moves no
+  cell, fill and tie cells included. Its shapes differ from base S's on M1 to
+  M7 and V1 to V6. Release 1.4's change with new cells is kept as
+  ``CHANGE_SCRIPT=eco/change.tcl``.
+- The raised revision's round must stay metal-only on revision B, and it
+  touched nothing. Its sign-off judges it against base S with revision B's
+  base keep list, so its ``frozen`` check and the goal on touched cells
+  judge it and pass; release 1.4's two ``tool:`` rows of revision B's raised
+  revision were not a limit of the command (:doc:`user_guide`, section
+  "Raised revision") and are gone. The fast grade is a timing ECO on
+  revision B's database that swapped 55 cells to SLVT, 0.11% of the placed
+  cells, with new base layers.
+- After routing, the flow sizes up the drivers of data edges over 300 ps on
+  the extracted wires. Base S's placement had left one inverter whose edges
+  read 370.7 ps at four queue entries of pair 4, over the library's 320 ps.
+- The spare plan was reviewed before the layout work, and the five faults
+  that the review's cases showed are rows P1 to P5 of :doc:`design_review`.
+- ``make change-reading`` counts the spare kits within reach of each place
+  of the change, ``make spare-reading`` gives the distance from the logic to
+  each spare type and the layers that the change moved, and ``make
+  hold-classes`` sorts the scan links with hold buffers by their clock
+  leaves.
+- The run records "Spare cells of base S", "Place of revision B on base S",
+  "Revision B on the spares of base S", "Revisions of revision B on base S"
+  and "Sign-off of release 1.5" hold the spares' placement and the hold
+  reading, the slack reading, the metal-only change, the rounds and the
+  deciding run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Base S against release 1.3's base, both with function A, and each revision
+of revision B on base S against the same revision of release 1.4, from the
+deciding runs of the releases (power at TT on the workload at each
+revision's clock, estimates since the SRAM has a typical view only; slack at
+SS in ps; hold over both modes). Release 1.3's figures are those of its
+deciding run, which release 1.4 rebuilt byte for byte.
+
+==================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                              1.3 base    S base      1.4 B       B on S      1.4 B       B on S      1.4 B       B on S
+                                                                        base        raised      raised      fast        fast
+==================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Placed cells                        49,246      50,173      49,369      50,173      49,369      50,173      49,369      50,173
+Of which spares                     none        2,312       none        2,312       none        2,312       none        2,312
+Cell area (um2)                     8,895.7     9,008.3     8,925.6     9,008.3     8,925.6     9,008.3     8,925.6     9,008.3
+Spare area (um2)                    none        236.0       none        236.0       none        236.0       none        236.0
+Utilization over the L, placed      48.0%       48.3%       48.0%       48.3%       48.0%       48.3%       48.0%       48.3%
+Wire length (mm)                    908.1       904.2       912.5       910.9       912.5       910.9       912.5       911.0
+Setup, register to register         +143.8      +146.5      +143.8      +52.7       +109.5      +18.4       +8.1        +5.1
+Setup, into the SRAMs               +160.2      +132.4      +160.2      +132.4      +125.9      +98.1       +16.9       +9.9
+Setup, out of the SRAMs             +303.8      +308.4      +303.2      +308.4      +268.9      +274.1      +159.9      +165.1
+Setup, input port to register       +70.4       +108.4      +70.1       +106.7      +51.2       +87.8       +39.1       +28.8
+Setup, register to output port      +199.6      +201.7      +198.9      +203.3      +178.3      +184.4      +112.9      +123.5
+Setup, clock gate enables           +73.8       +136.6      +74.3       +129.6      +55.5       +110.7      +21.3       +51.7
+Hold SS / TT / FF                   +22.4 /     +19.5 /     +22.5 /     +19.5 /     +22.5 /     +19.5 /     +22.5 /     +19.5 /
+                                    +13.3 /     +8.3 /      +13.4 /     +8.3 /      +13.4 /     +8.3 /      +13.4 /     +8.3 /
+                                    +5.9        +4.9        +6.0        +4.9        +6.0        +4.9        +6.0        +4.9
+SLVT share                          3.86%       3.36%       3.85%       3.36%       3.85%       3.36%       3.87%       3.47%
+Static IR drop at TT                1.07%       1.05%       1.07%       1.05%       1.11%       1.07%       1.26%       1.14%
+Clock tree power                    5.3 mW      5.1 mW      5.3 mW      5.1 mW      5.5 mW      5.2 mW      6.2 mW      5.9 mW
+Other logic and flops               3.0 mW      3.0 mW      3.0 mW      3.0 mW      3.1 mW      3.1 mW      3.5 mW      3.5 mW
+SRAMs at their Liberty view         53.7 mW     53.7 mW     53.7 mW     53.7 mW     55.6 mW     55.6 mW     62.9 mW     62.9 mW
+Sign-off's power                    116.0 mW    115.7 mW    116.0 mW    115.7 mW    118.2 mW    118.0 mW    126.6 mW    126.3 mW
+Spares' leakage                     none        2.4 uW      none        2.5 uW      none        2.5 uW      none        2.6 uW
+Hold buffers, scan links            1,059       700         1,059       700         1,059       700         1,059       700
+Hold buffers, other                 2,484       1,704       2,484       1,704       2,484       1,704       2,484       1,704
+Register skew SS / TT / FF          35.7 /      37.5 /      35.7 /      37.5 /      as base     as base     as base     as base
+                                    37.3 /      36.4 /      37.3 /      36.4 /
+                                    40.4        38.9        40.4        38.9
+Least SRAM lead SS / TT / FF        106.5 /     111.6 /     106.5 /     111.6 /     as base     as base     as base     as base
+                                    82.2 /      85.8 /      82.2 /      85.8 /
+                                    69.4        73.1        69.4        73.1
+==================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The spares cost 236.0 um2, 2.4 uW of leakage and 0.3 points of
+utilization. The new placement of base S stitched fewer scan links across
+pairs and needed 1,139 fewer hold buffers (run record "Spare cells of base
+S"), so base S has 927 more placed cells than release 1.3 and 3.9 mm less
+wire. Base S's input and gate enable classes gained 38 and 63 ps and the
+paths into the SRAMs lost 28 ps, all with margin. Revision B on base S
+trades setup for the metal-only rule: its worst register path is the
+clamp's (+52.7 ps at 943.3 ps, against +143.8 ps for release 1.4's change,
+whose lane clamps read +184.1 ps), and the raised revision keeps +18.4 ps.
+The fast grade's round closes the clamp's paths with 55 threshold swaps,
+where release 1.4's fast grade needed 9, and reads +5.1 ps. The tree was
+built again on base S: its skew is within 1.8 ps of release 1.4's, still
+over the plan's 30 ps.
+
+Verdicts of 1.5
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+     - Run
+   * - Base S, function A
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 28 checks passed
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+       2f2ab36
+   * - B base on S
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 against
+       base S's final DEF and ``base_layers`` kept
+     - the same run
+   * - B raised on S
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 against
+       base S's final DEF and ``base_layers`` kept, and the goals on the
+       period and the touched share (0%) judged
+     - the same run
+   * - B fast on S
+     - 800.0 ps (1.25 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 against
+       revision B's final DEF and ``logic`` kept, touched share 0.11%
+     - the same run
+   * - B base on S, release bars
+     - 943.3 ps
+     - ``SIGNOFF PASS``, 30 checks passed; the ``record`` check 24 of 24, coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 (survivors 7 and 90)
+     - ``signoff run signoff/ilb_b.toml --release`` on the same build
+
+The project's own checks of the same run all passed but the clock report
+(``make signoff`` ended ``signoff: failed: clock-report``). The equivalence
+of every routed netlist with its start, the change proof and its case, and
+the spare reading passed. The hand-off views of the three revisions passed
+their comparison with the block, and no port has negative hold in any of
+them (run record "Sign-off of release 1.5").
+
+Open at release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner (37.5, 36.4 and
+  38.9 ps at SS, TT and FF on revision B's base). The tree was built again
+  on base S and reads as release 1.4's within 1.8 ps. The item stands in
+  ``signoff/pending``.
+- The clock power stays at 5.1 mW at TT against the aim of release 1.0's
+  3.2 mW.
+- The two ``tool:`` rows of revision A's raised revision stay, since revision
+  A's raised database is its own base.
+- Survivor 90 of the mutants and the SRAM's typical-only view remain.
+- The metal-only rule for the raised revision's repairs (spare buffers and
+  rewiring) has not run on a signed-off database, since no repair was
+  needed.
+- The plan holds no spare flops, so a fix that needs a register costs new
+  base layers.
+- Base S's scan chains keep release 1.3's count and lengths but not their
+  order, so scan patterns must be generated again.
+- DRC reads 198 of the die's 990 windows a draw. The default draw and seed 2
+  pass on base S and on revision B, and on revision B they read 129 of the
+  231 windows that hold its rerouted wires. Seed 3 did not finish before the
+  release was recorded.
+
 Release 1.4
 -----------
 

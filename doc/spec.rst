@@ -607,6 +607,117 @@ the inner corner, and the longest lane path is about 450 um. The write buses
 to the pairs run the other way. The floorplan script places the macros on the
 track grid, with their halo, and finds them by query.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the base carries spare gates, so that a logic fix found
+after the base layers are fixed costs metal masks only. The spares are
+placed by ``flow/spares.tcl`` after global placement, when every unit has its
+place, and detailed placement legalizes them with the rest. The plan follows
+each unit's cell area and place, not any one change.
+
+The spares come in kits. A kit holds 16 gates and its own tie cell, 1.74 um2
+in all, and covers every two- and three-input function with at most three
+gates, in the inverting and the non-inverting form that synthesis uses most
+in this design (AO and OA gates make up a third of its logic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell (LVT)
+     - In a kit
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, and the complement of a new signal
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a new branch to far loads, or a load split off a driver that can't
+       carry it
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - two-input functions
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input functions
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x2``, ``OA21x2``
+     - 1 each
+     - and-or and or-and of three inputs
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-way multiplexing and four-input and-or
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the kit low
+
+Every spare is LVT, the flavour of most cells on the block's paths, so that
+a spare on a path times as the cells around it and the SLVT share does not
+change. A fix that needs more speed takes the fast grade's route, a timing
+ECO with new base layers.
+
+The plan holds no spare flip-flops. A spare flop would have to be in the
+netlist before the scan chains are stitched, after the first global
+placement, so that it shifts in a chain, and its clock pin would join the
+tree that is balanced to the skew target. The spares go in after global
+placement, where every unit has its place, so a flop there would stand
+outside every chain. A change that needs a new register therefore costs new
+base layers, as revision B did in release 1.4.
+
+The block's core is cut into tiles of 30 um. Each tile that holds at least
+5 um2 of logic gets a cluster of whole kits, at least one. The kits of a
+cluster add up to a share of the logic cells' area in the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Units
+     - Share
+     - Reason
+   * - Bank pairs, read lanes, slot table and scheduler, reset synchronizers,
+       glue
+     - 2%
+     - the core's own function, which changes with the RTL
+   * - Decoder port, detector port, APB register file
+     - 4%
+     - the ports' framing, formats and register map follow the neighbouring
+       blocks, so a change in a neighbour (the decoder's read format, for
+       one) lands in them
+
+A cell that synthesis named after its unit belongs to that unit, and any
+other cell (repair buffers and the logic that synthesis left unnamed) to the
+unit of most of the cells that it drives. A cluster stands at the logic cell
+nearest the centre of its tile's logic, one kit to every second row.
+
+On release 1.3's netlist and floorplan, the plan gives 54 clusters and 136
+kits, 2,312 cells and 236.0 um2, which is 2.8% of the 8,489 um2 of logic
+cells at global placement (each unit's figure is in the run record "Spare
+cells of base S"). The share lies in the usual range of 1% to 5% of the cell
+area, at its lower half, because the block is a datapath of many copies (nine
+pairs, 64 nibbles a lane) in which a fix repeats over few cell types. The
+utilization over the L at placement rises from 48.0% to 48.3%, and
+the outline stays release 1.3's.
+
+Each kit's inputs are tied low through its own tie cell, its outputs are left
+open, and every name starts with ``spare``: ``spare_C_R_K_CELL_N`` for cell
+N of kit K in the tile at column C and row R, and ``spare_C_R_K_tielo`` and
+net ``spare_C_R_K_tie`` for its tie. The spares and tie nets are kept against
+repair, so the flow neither sizes nor removes them.
+
+On base S, every logic cell lies within 69.2 um of a spare of each type,
+and 95% of them within 20 um (``scripts/spare_reading.py plan`` on the routed
+DEF). The farthest cells stand in tiles whose logic is under the 5 um2 that
+earns a cluster.
+
+A metal-only change connects spare inputs to the logic instead of the tie
+net, and loads to spare outputs. It adds, removes, resizes and moves no cell,
+fill and tie cells included: a tie cell whose kit is fully used stays in
+place with no load. A spare that the change uses loses its keep flag, so
+later timing rounds may size it like any other cell. A driver whose edge at
+SS would pass 250 ps (the library allows 320 ps) drives a spare buffer within
+20 um instead of its loads, since no cell may be resized.
+
 Pins
 ----
 
@@ -1089,140 +1200,149 @@ Revision B
 ----------
 
 Revision B clamps the decoder's read data to -7 to +7 instead of -8 to +7
-(:doc:`interface`, section "Decoder interface"). It is made as a functional
-ECO on the routed base database of release 1.3, and it ships at the three
-clocks: the base at 943.3 ps, the raised revision at 909.0 ps and the fast
-grade at 800.0 ps. In each nibble, bit 0 becomes ``b0 | (b3 & ~b2 & ~b1)``,
-so ``4'b1000`` reads ``4'b1001`` and every other value passes unchanged.
+(:doc:`interface`, section "Decoder interface"). From release 1.5 it is made
+as a metal-only change on the spare cells of base S, the base with spares
+(section "Spare cells"); release 1.4 made it with new cells on release 1.3's
+routed base. It ships at the three clocks: the base at 943.3 ps, the raised
+revision at 909.0 ps and the fast grade at 800.0 ps. In each nibble, bit 0
+becomes ``b0 | (b3 & ~b2 & ~b1)``, so ``4'b1000`` reads ``4'b1001`` and
+every other value passes unchanged.
 
 Revision B's RTL, testbench and reference model are those of release 1.3
 with the patches in ``eco/revision_b/`` applied to a copy in the build
 (``make rev-b``). ``rtl/``, ``tb/`` and ``model/`` stay revision A, so make
-still rebuilds release 1.3's base netlist and placed and routed database byte
-for byte, and the change starts from that database.
+still rebuilds release 1.3's synthesized netlist and floorplan byte for
+byte, and base S is built from them.
 
 Place of the change
 ~~~~~~~~~~~~~~~~~~~
 
 The clamp can sit anywhere between the subtraction and the port. Three places
-were read on release 1.3's routed base with sign-off's extraction at SS
-(``make change-reading``). The slack is the worst over the endpoints that
-the clamp would feed, before the change.
+were read on base S's routed layout with sign-off's extraction at SS (``make
+change-reading``). The slack is the worst over the endpoints that the clamp
+would feed (bit 0 changes, bits 1 to 3 gain a load), before the change, and
+the kits count the spare kits that lie
+within 30 um of those endpoints (of the port drivers, after the output
+register).
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Nibbles
-     - New cells
+     - Kits within 30 um
      - Slack at 943.3 ps
      - At 909.0 ps
      - At 800.0 ps
    * - Subtraction in each bank pair (R2 to R3)
      - 288
-     - 288 or more
-     - +224.4 ps
-     - +190.1 ps
-     - +81.1 ps
+     - 96
+     - +232.9 ps
+     - +198.6 ps
+     - +89.6 ps
    * - Decoder port's lanes (R3 to R4)
      - 64
-     - 64
-     - +212.2 ps
-     - +177.9 ps
-     - +68.9 ps
+     - 35
+     - +210.8 ps
+     - +176.5 ps
+     - +67.5 ps
    * - After the output register, at the ports
      - 64
-     - 64
-     - +221.5 ps
-     - +202.6 ps
-     - +142.7 ps
+     - 16
+     - +240.7 ps
+     - +221.8 ps
+     - +161.9 ps
 
-The clamp goes into the decoder port's lanes, after the lane OR across the
-pairs and the wire across the macro field, and ahead of the FIFO entries and
-the output register's multiplexer. It needs about two ninths of the cells of
-the subtraction, because the lanes carry the 64 nibbles of one beat where the
-pairs subtract 288. After the output register it would cost the same cells,
-but ``dec_rd_data`` would then leave the block through logic instead of
-straight from a register, which changes the clock-to-output of the hand-off
-views that the chip integrates. Each lane bit leaves the lane OR through an
-inverter, whose input gives ``~b1`` and ``~b2``, so one AO31 cell per nibble
-makes the clamp. The output register's multiplexer mostly takes the lane bit
-inverted, from the input of that inverter, so those nibbles also get an
-AOI31 twin of the clamp. The fast grade's tightest register path (+7.4 ps in
-release 1.3) runs inside the detector port, and its tightest input and gate
-enable paths start at ``dec_rd_ready``, so the change lengthens none of
-them.
+The clamp stays in the decoder port's lanes, after the lane OR across the
+pairs and ahead of the FIFO entries and the output register's multiplexer.
+The subtraction has more kits in reach but needs 288 clamps, more than the
+nine pairs' channels hold with one or two recipes a kit. After the output
+register, ``dec_rd_data`` would leave the block through logic instead of
+straight from a register, which changes the hand-off views' clock-to-output,
+and only 16 kits lie in reach of the port drivers. The lanes need 64 clamps
+and have 35 kits in reach, each of which can make two clamps.
 
 ECO steps
 ~~~~~~~~~
 
-``make eco-b`` runs ``eco/change.tcl`` on release 1.3's routed database. It
+``make eco-b`` runs ``eco/spare_change.tcl`` on base S's routed database. It
 reads the database with sign-off's extraction at both corners and the base
 constraints, and then does the following.
 
 #. It finds each lane bit as the net that all five FIFO entries load at bit
    23+k, traced back through buffers, and its complement at the input of the
-   bit's inverter.
-#. It places one AO31 cell for each nibble at the middle of the loads that
-   it takes over and moves every load of bit 0 to the cell's output. Where
-   the complement of bit 0 has loads besides that inverter, an AOI31 twin
-   placed at the middle of those loads takes them over. The new cells are
-   legalized with every other cell locked.
-#. It routes only the changed nets again and extracts the layout as sign-off
-   does.
-#. It sizes up each lane driver whose slew at SS grew by more than 25 ps
-   under the new loads to at least twice its drive, legalizes it with the
-   rest locked, and routes its nets again, in up to two passes. These are the
-   lane OR's smallest inverters, which drive the 450 um wire.
-#. It places the fill again, checks setup and hold on the decoder port's
-   lane endpoints against margins of 10 ps and 2 ps, and moves the clamps to
-   SLVT if setup falls short. No other path is repaired.
-#. It counts the cells that it added, resized, moved and removed against the
-   base, and hands the database to the flow's final report and GDS merge.
+   lane inverter that drives it.
+#. For each nibble it takes the kit nearest the nibble's lane inverters that
+   can make one of the clamp's recipes. The first recipes read only the
+   complements: ``p = NAND2(~b1, ~b2)`` (or an AOI21 or AOI22 whose other
+   inputs stay tied low), the clamped bit ``OAI21(~b3, p, ~b0)`` and its
+   complement ``OA21(~b3, p, ~b0)`` or a spare inverter. The lane inverters,
+   the weakest drivers on the lanes, then get no new load. Where a lane bit
+   has no complement, the recipe reads the lane bits (NOR2 and AO21).
+#. It moves every load of bit 0 to the clamped bit and every other load of
+   its complement to the clamp's complement, takes the used spares' inputs
+   off their tie net and their keep flag off, routes only the changed nets
+   again and extracts the layout as sign-off does.
+#. A driver whose edge at SS passes 250 ps (the library's limit is 320 ps)
+   drives the nearest free spare buffer within 20 um instead of its loads,
+   and its nets are routed again, in up to three passes.
+#. It checks setup and hold on the decoder port's lane endpoints against
+   margins of 10 ps and 2 ps, and fails if any cell was added, removed,
+   resized or moved. It places no fill, so the fill and decaps stay as in
+   the base.
 
-Pins, pin order, outline, ports, clock tree, macros and the M8 and M9 supply
-grid stay. ``signoff/ilb_b.toml`` signs the base of revision B off with the
-base limits, and its frozen check starts from release 1.3's final DEF and
-keeps ports, pins, pin order, outline and clock tree, with the wires on M8,
-M9 and V8. ``make frozen-layout-b`` compares the supply nets below M8 and the
-macros. The change and its repairs may touch at most 3% of the placed cells.
+Pins, pin order, outline, ports, clock tree, every cell's master and place,
+and the M8 and M9 supply grid stay. ``signoff/ilb_b.toml`` signs the base of
+revision B off with the base limits, and its frozen check starts from base
+S's final DEF and keeps ``base_layers``, ports, pins, pin order, outline and
+clock tree, with the wires on M8, M9 and V8. ``make frozen-layout-b``
+compares the supply nets below M8 and the macros, and ``make spare-reading``
+names the layers whose shapes changed.
 
-The change is not metal-only, because the base holds no spare cells. A
-metal-only version would have needed one spare AO31 (or a NOR2 and an AO21)
-within a few micrometres of the middle of each nibble's loads in the decoder
-port's FIFO field, 64 in all, placed before the base was routed.
+Release 1.4's change (``eco/change.tcl``, ``make eco-b
+CHANGE_SCRIPT=eco/change.tcl``) placed an AO31 cell and an AOI31 twin for
+each nibble and sized up 183 lane drivers, which needs new base layers.
 
 Proofs
 ~~~~~~
 
 Sign-off's ``equiv`` proves revision B's final netlist equal to revision B's
 synthesized RTL, and its ``rtl`` check compares it with revision B's Verilog.
-``make change-proof`` compares release 1.3's routed netlist with revision
-B's and passes only if they differ at exactly the 384 registers whose next
-state the change names (bit 23+4n of the five FIFO entries and bit 16+4n of
-the output register, for n from 0 to 63) and nowhere else.
+``make change-proof`` compares base S's routed netlist with revision B's and
+passes only if they differ at exactly the 384 registers whose next state the
+change names (bit 23+4n of the five FIFO entries and bit 16+4n of the output
+register, for n from 0 to 63) and nowhere else. ``make change-proof-case``
+sees it fail on a netlist with one more register changed.
 
 Revisions on revision B
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The raised revision and the fast grade of revision B are timing ECO rounds on
-revision B's routed database, with the rules of the sections above
-(``make eco`` and ``make eco-grade``, which take revision B unless
-``REVISION=a`` is given). Each round is proved equal to revision B's netlist,
-and ``signoff/ilb_b_raised.toml`` and ``signoff/ilb_b_fast.toml`` freeze
-function, ports, pins, outline, clock tree and the M8 and M9 grid against
-revision B's database. Their rounds are counted against revision B's database, and the
-change and the rounds together must also touch at most 3% of release 1.3's
-placed cells.
+The raised revision is revision B's metal-only database timed at 909.0 ps.
+Its round (``make eco``) fails rather than repair where setup or hold misses
+its margins, because any repair of it must be metal-only too, made of spare
+buffers and wires. ``signoff/ilb_b_raised.toml`` judges it against base S
+with the keep list of revision B's base, so it is a metal-only change of its
+own and never equals its frozen start.
+
+The fast grade at 800.0 ps is a timing ECO round on revision B's database
+(``make eco-grade``), which sizes and swaps cells and so needs new base
+layers. ``signoff/ilb_b_fast.toml`` freezes function, ports, pins, outline,
+clock tree and the M8 and M9 grid against revision B's database, and the
+round may touch at most 3% of the placed cells. Each round is proved equal
+to revision B's netlist.
 
 Sign-off
 --------
 
 The block is one level, ``ilb``, configured in ``signoff/ilb.toml`` with the
-locked limits in ``signoff/ilb.limits.toml``. The raised revision and the
-fast grade have their own configurations, ``signoff/ilb_raised.toml`` and
-``signoff/ilb_fast.toml``, with the same limits, and all three include the settings that they share from ``signoff/ilb_common.toml``. Since
-the block has one level, its flat timing is the sign-off timing.
+locked limits in ``signoff/ilb.limits.toml``; from release 1.5 that
+configuration signs off base S with function A. Revision B's base, raised
+revision and fast grade have their own configurations
+(``signoff/ilb_b.toml``, ``signoff/ilb_b_raised.toml`` and
+``signoff/ilb_b_fast.toml``), as have revision A's raised revision and fast
+grade, all with the same limits and the settings that they share from
+``signoff/ilb_common.toml``. Since the block has one level, its flat timing
+is the sign-off timing.
 
 .. list-table::
    :header-rows: 1

@@ -21,15 +21,16 @@ Fast grade          1.25 GHz (800.0 ps)    timing ECO on the base database
 ==================  =====================  ===================================
 
 Each of them exists in two function revisions. Revision A (releases 1.0 to
-1.3) clamps the decoder's read data to -8 to +7, and revision B (release 1.4)
-to -7 to +7 (:doc:`interface`, section "Decoder interface"). Revision B is a
-functional ECO on release 1.3's routed base database, and its raised
-revision and fast grade are timing ECOs on revision B's database.
-``rtl/``, ``tb/`` and ``model/`` hold revision A, and revision B's changes to
-them are patches in ``eco/revision_b/`` that make applies to a copy in
-``build/rev_b/``. The reports, the timing ECOs, the hand-off and ``make
-signoff`` take revision B, and ``REVISION=a`` gives them revision A (``make
-signoff REVISION=a`` is release 1.3's sign-off).
+1.3) clamps the decoder's read data to -8 to +7, and revision B (releases
+1.4 and 1.5) to -7 to +7 (:doc:`interface`, section "Decoder interface").
+From release 1.5 the base database is base S, which carries kits of spare
+gates, and revision B is a metal-only change on its spares. The raised
+revision is revision B's database at the raised clock, and the fast grade is
+a timing ECO on it. ``rtl/``, ``tb/`` and ``model/`` hold revision A, and
+revision B's changes to them are patches in ``eco/revision_b/`` that make
+applies to a copy in ``build/rev_b/``. The reports, the timing ECOs, the
+hand-off and ``make signoff`` take revision B, and ``REVISION=a`` gives them
+revision A on base S. Releases 1.0 to 1.4 build from their own commits.
 
 Setting up
 ----------
@@ -87,7 +88,8 @@ Command                    What it does
                            scan links
 ``make hold-classes``      each hold buffer off the scan links by the class
                            of path that it repairs at FF, with the skew
-                           between launch and capture
+                           between launch and capture, and the scan links
+                           by the clock leaves of their two flops
 ``make clock-power``       clock power at TT by part of the tree and by pair,
                            from the base's sign-off power table
 ``make gate-spread``       the span of each clock gate's registers
@@ -145,17 +147,23 @@ Command                    What it does
                            bench must catch
 ``make signoff-ci-b``      sign-off's design and bench groups on revision B
 ``make change-reading``    setup slack at SS where the clamp can go, at the
-                           three clocks (``CHANGE_READING_FROM=build/eco_b``:
+                           three clocks, and the spare kits within 30 um of
+                           each place (``CHANGE_READING_FROM=build/eco_b``:
                            on revision B)
-``make eco-b``             the change on release 1.3's routed database
+``make eco-b``             the metal-only change on base S's spares
+                           (``CHANGE_SCRIPT=eco/change.tcl``: release 1.4's
+                           change with new cells)
+``make spare-reading``     distance from the logic to each spare type, and the
+                           nets and layers that the change moved, failing on
+                           any cell changed (``make spare-reading-selftest``)
 ``make equiv-b``           equivalence of revision B's routed netlist with
                            revision B's RTL
-``make change-proof``      release 1.3's and revision B's routed netlists
+``make change-proof``      base S's and revision B's routed netlists
                            differ at exactly the 384 registers that the change
                            names (``make change-proof-case``: one more bit
                            changed is refused)
 ``make frozen-layout-b``   revision B's supply shapes below M8, macros and die
-                           area against release 1.3's DEF
+                           area against base S's DEF
 =========================  ===================================================
 
 Repository
@@ -296,15 +304,24 @@ The hold buffers, which release 1.1 had raised from 4,198 to 5,111, are now
 Raised revision
 ~~~~~~~~~~~~~~~
 
-ECO round 1 at 909.0 ps read +49.9 ps of setup and +6.0 ps of hold on
-revision B's base and touched none of its 49,369 placed cells, so the raised
-database is revision B's base database. The fast grade's round carries a change through to a signed-off
-database. Sign-off's ``frozen`` check then stops with "frozen.start is the
-final layout itself". The goal on the share of touched cells takes that
-check's counts and stops with "this run measured no figure cells_added".
-Both stand in ``signoff/pending`` as faults of the command (``tool:``
-rows), and the round's own count stands in for them. Every other check of
-the raised run passes, at 909.0 ps.
+Revision B's raised revision is revision B's metal-only database at
+909.0 ps, and its ECO round must not repair with anything but spares and
+wires (``make eco`` fails otherwise). Its round touched no cell in release
+1.5. ``signoff/ilb_b_raised.toml`` judges it against base S with the keep
+list of revision B's base (``base_layers``, ports, pins, pin order, outline,
+clock tree, M8, M9 and V8), so its ``frozen`` check and the goal on touched
+cells both judge it, and pass.
+
+Release 1.4 listed the same two items of revision B's raised revision as
+``tool:`` rows: its frozen check started from revision B's own database,
+which the round had left as it was, and stopped with "frozen.start is the
+final layout itself". That was not a limit of the command. The raised
+database differed from release 1.3's routed DEF, which all of revision B
+came from, and a frozen check from there with the keep list of revision B's
+base would have judged it. Release 1.5 repeats this for no revision of
+revision B. The two rows of revision A's raised revision (``ilb_raised``)
+stay in ``signoff/pending`` as they are, since revision A's raised database
+is its own base database.
 
 Mutants
 ~~~~~~~

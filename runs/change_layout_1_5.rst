@@ -64,8 +64,11 @@ Spares used                         188: 59 INVx2, 30 NAND2x1, 30 OAI21x1,
                                     3 OAI22x1, 2 NOR2x1, 2 AO21x2, 1 BUFx2
 Kits used                           30 of 136, in 5 tiles of the decoder
                                     port's strip
-Spares left in the kits used        10 of 16 in 25 kits, 9, 8 and 13 in one
-                                    each, 6 in two
+Spares left in each cluster used    62 of 112 (``spare_04_00``, 7 kits),
+                                    124 of 160 (``spare_04_01``, 10 kits),
+                                    78 of 128 (``spare_05_00``), 79 of 128
+                                    (``spare_05_01``), 13 of 16
+                                    (``spare_06_00``)
 Largest distance, spare to a load   74.9 um
 Drivers buffered                    1
 Nets routed again                   538 by the stage; 880 nets whose wires
