@@ -33,7 +33,7 @@ Floorplan database                cc826724…     cc826724…
 Placed database, base S           e35534e4…     e35534e4…
 Routed DEF, base S                2af208c7…     2af208c7…
 Routed netlist, base S            a6c22f2b…     a6c22f2b…
-Routed DEF, revision B and raised 1e050f42…     1e050f42…
+Routed DEF, B and raised          1e050f42…     1e050f42…
 Routed DEF, fast grade            8a6c660b…     8a6c660b…
 Revision B's synthesized netlist  7509b1fb…     7509b1fb…
 ================================  ============  ============
