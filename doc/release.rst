@@ -175,10 +175,9 @@ Open at release 1.5
   base layers.
 - Base S's scan chains keep release 1.3's count and lengths but not their
   order, so scan patterns must be generated again.
-- DRC reads 198 of the die's 990 windows a draw. The default draw and seed 2
-  pass on base S and on revision B, and on revision B they read 129 of the
-  231 windows that hold its rerouted wires. Seed 3 did not finish before the
-  release was recorded.
+- DRC reads 198 of the die's 990 windows a draw. The default draw and seeds
+  2 and 3 pass on base S and on revision B, and on revision B they read 145
+  of the 231 windows that hold its rerouted wires; 86 were read by no draw.
 
 Release 1.4
 -----------

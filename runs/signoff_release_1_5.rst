@@ -150,31 +150,33 @@ DRC
 ---
 
 Every sign-off run's DRC passed, with no marker beyond the classes that
-stock blocks break too. Seed 2 ran on the development build for base S and
-for revision B, each in a folder of its own::
+stock blocks break too. Seeds 2 and 3 ran on the development build for
+base S and for revision B, each in a folder of its own::
 
   signoff run signoff/ilb.toml --only drc --seed 2 -j 2 --out build/signoff/drc_s_seed2
   signoff run signoff/ilb_b.toml --only drc --seed 2 -j 2 --out build/signoff/drc_b_seed2
+  signoff run signoff/ilb.toml --only drc --seed 3 -j 4 --out build/signoff/drc_s_seed3
+  signoff run signoff/ilb_b.toml --only drc --seed 3 -j 2 --out build/signoff/drc_b_seed3
 
-========================  =========  =========
-Stock markers             Default    Seed 2
-========================  =========  =========
-Base S                    99,901     99,705
-Revision B                100,707    100,442
+All four passed.
+
+========================  =========  =========  =========
+Stock markers             Default    Seed 2     Seed 3
+========================  =========  =========  =========
+Base S                    99,901     99,705     101,556
+Revision B                100,707    100,442    102,470
 Raised revision           100,707
 Fast grade                101,075
-========================  =========  =========
+========================  =========  =========  =========
 
 ``scripts/drc_windows.py --base-def build/final/ilb.def --revision-def
-build/eco_b/ilb.def`` with revision B's default draw and seed 2 placed 274
-windows of the 750 on the L. The change moved no cell, and its 927 rerouted
-nets lie in 231 windows (72 with wire segments added or removed). The
-default draw read 106 of them and seed 2 96, 129 together (49 with added or
-removed segments); 102 changed windows were read by neither.
-
-Seed 3 for both was started twice. The first pair was stopped to give the
-release run memory, and the second pair had not finished when the release
-was recorded, so no seed 3 figure is given here.
+build/eco_b/ilb.def`` with revision B's three draws placed 324 windows of
+the 750 on the L. The change moved no cell, and its 927 rerouted nets lie in
+231 windows (72 with wire segments added or removed). The default draw read
+106 of them, seed 2 96 and seed 3 102, 145 together (54 with added or
+removed segments); 86 changed windows were read by no draw. A first start of
+the seed 3 runs was stopped to give the release run memory, and they were
+started again after it.
 
 Hand-off
 --------
