@@ -3,7 +3,11 @@
 REV_B_TB        = $(REV_B_DIR)/tb
 REV_B_BENCH_DIR = build/tb_b
 REV_B_BENCH     = $(REV_B_BENCH_DIR)/verilator/Vilb_tb
-REV_B_RUNS      = $(TB_RUNS) test=saturation
+REV_B_RUNS      = $(TB_RUNS) test=saturation $(REV_B_RESET_RUNS)
+
+# Resets of one domain alone: the iteration cap of the first sector after a
+# core reset, and the counter snapshot under short core resets
+REV_B_RESET_RUNS = test=ctrl_power_up test=ctrl_core_reset test=ctrl_pclk_stopped test=snapshot_reset
 
 # Build a bench with Verilator, with its sources taken from a bench folder.
 # The precompiled headers are deleted after the build, because they are most

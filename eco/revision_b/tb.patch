@@ -1,6 +1,14 @@
 --- a/tb/ilb_tb.sv
 +++ b/tb/ilb_tb.sv
-@@ -141,6 +141,7 @@
+@@ -98,6 +98,7 @@
+   real         clk_low_ns;
+   real         drive_ns = 0.1;
+   bit          clk_run = 1'b1;
++  bit          pclk_run = 1'b1;
+   int          cycle = 0;
+   int          errors = 0;
+   bit          run_over = 1'b0;
+@@ -141,6 +142,7 @@
    endfunction
  
    // Saturated LLR minus extrinsic
@@ -8,7 +16,7 @@
    function automatic bit [3:0] sat_diff(bit [3:0] llr, bit [3:0] ext);
      int a;
      int b;
-@@ -149,7 +150,7 @@
+@@ -149,7 +151,7 @@
      b = ext[3] ? int'(ext) - 16 : int'(ext);
      d = a - b;
      if (d > 7) d = 7;
@@ -17,6 +25,49 @@
      return d[3:0];
    endfunction
  
+@@ -180,15 +182,23 @@
+       for (int b = 0; b < 9; b++) queue_peak_seen[k][b] = 0;
+   endfunction
+ 
++  // Counter snapshot check: capture cycles that opened, and those in which the snapshot changed
++  int   snapshot_checks = 0;
++  int   snapshot_openings = 0;
++  int   snapshot_changes = 0;
++  event snapshot_capture_opened;
++
+   // The checks are bound by a file of their own, which sign-off's bench leaves
+   // out, because it judges the design by its ports alone. A run that names
+   // +bound_checks must find every target.
+   function automatic void check_bound_checks();
+-    note($sformatf("bound checks: %0d synchronizer outputs, %0d register groups with a reset, %0d write queues",
+-                   sync_outputs, reset_groups, queue_monitors));
+-    if (bound_checks && (reset_groups == 0 || sync_outputs != SYNC_OUTPUTS || queue_monitors != QUEUES))
+-      fail($sformatf("bound checks found %0d of %0d synchronizer outputs, %0d of %0d write queues and %0d register groups",
+-                     sync_outputs, SYNC_OUTPUTS, queue_monitors, QUEUES, reset_groups));
++    note($sformatf("bound checks: %0d synchronizer outputs, %0d register groups with a reset, %0d write queues, %0d snapshot",
++                   sync_outputs, reset_groups, queue_monitors, snapshot_checks));
++    if (bound_checks && (reset_groups == 0 || sync_outputs != SYNC_OUTPUTS || queue_monitors != QUEUES
++                         || snapshot_checks != 1))
++      fail($sformatf("bound checks found %0d of %0d synchronizer outputs, %0d of %0d write queues, %0d of 1 snapshot%s",
++                     sync_outputs, SYNC_OUTPUTS, queue_monitors, QUEUES, snapshot_checks,
++                     $sformatf(" and %0d register groups", reset_groups)));
+   endfunction
+ 
+   `include "ilb_tb_model.svh"
+@@ -205,11 +215,11 @@
+     end
+   endtask
+ 
+-  // APB clock, free running and unrelated to the core clock
++  // APB clock, unrelated to the core clock, held low while stopped
+   task automatic apb_clock();
+     #(1.37);
+     forever begin
+-      pclk = 1'b1;
++      if (pclk_run) pclk = 1'b1;
+       #(PCLK_NS / 2.0);
+       pclk = 1'b0;
+       #(PCLK_NS / 2.0);
 --- a/tb/ilb_tb_agents.svh
 +++ b/tb/ilb_tb_agents.svh
 @@ -49,7 +49,7 @@
@@ -37,6 +88,69 @@
      dec_wr_last = wr_beat == wr_job.beats - 1;
      dec_wr_slot = wr_beat == 0 ? 3'(wr_job.slot) : 3'(rand32());
      dec_wr_converged = dec_wr_last ? wr_job.converged : rand32() % 2 == 1;
+--- a/tb/ilb_tb_checks.sv
++++ b/tb/ilb_tb_checks.sv
+@@ -265,6 +265,60 @@
+ bind ilb_apb_regs ilb_tb_reset_check #(.UNIT("core side of the APB registers"), .WIDTH(3)) u_core_reset_check (
+   .clk (clk), .reset_n (reset_n), .state ({control_ack, control_wanted, counter_request}), .reset_value (3'b010));
+ 
++// Counter snapshot under capture
++// The APB side loads its counter copies from the core's snapshot at the pclk
++// edge that ends a cycle with its capture condition high. The snapshot must
++// hold through that cycle, whatever either reset does meanwhile. Netlists have
++// no such names, so this check runs on the RTL only. The first change fails
++// the run; later ones are noted and counted, so that a sweep reaches its end.
++module ilb_tb_snapshot_check (
++  input logic        pclk,
++  input logic        preset_n,
++  input logic        scan_mode,
++  input logic        capture,
++  input logic [71:0] snapshot
++);
++
++  string       name;
++  string       message;
++  logic [71:0] latest;
++  logic [71:0] earlier;
++  real         change_ns;
++
++  initial begin
++    name = unit_name($sformatf("%m"));
++    change_ns = 0.0;
++    ilb_tb.snapshot_checks++;
++  end
++
++  always @(snapshot) begin
++    earlier = latest;
++    latest = snapshot;
++    change_ns = $realtime;
++  end
++
++  // Start of a capture cycle, where the bench can place a reset
++  always @(capture) begin
++    if (capture === 1'b1 && preset_n === 1'b1) begin
++      ilb_tb.snapshot_openings++;
++      -> ilb_tb.snapshot_capture_opened;
++    end
++  end
++
++  assert property (@(posedge pclk) disable iff (preset_n !== 1'b1 || scan_mode !== 1'b0) capture |-> $stable(snapshot))
++    else begin
++      message = $sformatf("%s.u_snapshot.q changed from %h to %h %0.3f ns before a capture edge, with counters_capture high",
++                          name, earlier, latest, $realtime - change_ns);
++      if (ilb_tb.snapshot_changes == 0) ilb_tb.fail(message);
++      else ilb_tb.note(message);
++      ilb_tb.snapshot_changes++;
++    end
++
++endmodule
++
++bind ilb_apb_regs ilb_tb_snapshot_check u_snapshot_check (
++  .pclk (pclk), .preset_n (preset_n), .scan_mode (scan_mode), .capture (counters_capture), .snapshot (u_snapshot.q));
++
+ // Write-queue occupancy
+ // Each queue reports its entries held in every cycle, so that a run can give
+ // the peak of each queue and not only the maximum that QUEUE_PEAK keeps.
 --- a/tb/ilb_tb_model.svh
 +++ b/tb/ilb_tb_model.svh
 @@ -378,7 +378,9 @@
@@ -60,15 +174,19 @@
      ext_beat++;
 --- a/tb/ilb_tb_tests.svh
 +++ b/tb/ilb_tb_tests.svh
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,11 @@
      T_APB_REGS,
      T_SINGLE_SECTOR,
      T_QUEUE_LOAD,
 +    T_SATURATION,
++    T_CTRL_POWER_UP,
++    T_CTRL_CORE_RESET,
++    T_CTRL_PCLK_STOPPED,
++    T_SNAPSHOT_RESET,
      T_UNKNOWN
    } test_t;
  
-@@ -27,6 +28,140 @@
+@@ -27,6 +32,140 @@
      conv_plan[serial][3] = c3;
    endfunction
  
@@ -209,7 +327,7 @@
    // Decoder hooks
    function automatic void on_read_start(int s, int c);
      int serial = sec_serial[s];
-@@ -637,15 +772,32 @@
+@@ -637,15 +776,275 @@
    endtask
  
    // One sector with a straggler and no sector behind it (S1)
@@ -239,22 +357,299 @@
 +    end_checks("saturation", 1'b1);
 +  endtask
 +
++  // Iteration cap after a core reset
++  // The decoder never converges, so each codeword is decoded until the block retires it at its cap. The model's
++  // cap is put out of reach so that it follows the block, and FAIL_COUNT tells when the block has retired them.
++  localparam int CAP_OUT_OF_REACH = 16;
++
++  task automatic follow_cap(input string what, input int serial, input int expected);
++    int s = -1;
++    int decodes = 0;
++    bit past_cap = 1'b0;
++    logic [31:0] failed;
++
++    wait_serial_started(serial + 1, 20000);
++    for (int p = 0; p < POOL; p++) if (sec_live[p] && sec_serial[p] == serial) s = p;
++    if (s < 0) return;
++    sec_cap[s] = CAP_OUT_OF_REACH;
++
++    for (int round = 0; round < CAP_OUT_OF_REACH; round++) begin
++      bit ready = 1'b0;
++      bit repeated = 1'b0;
++      bit retired = 1'b0;
++
++      // Every codeword of the sector written back
++      for (int i = 0; i < 40000 && !ready; i++) begin
++        @(sampled);
++        foreach (repeat_q[k]) if (repeat_q[k] == s) ready = 1'b1;
++        if (!sec_live[s]) break;
++      end
++      if (!ready) begin
++        fail($sformatf("%s: sector %0d was not written back after decode %0d", what, serial, cw_iter[s][0]));
++        return;
++      end
++      decodes = cw_iter[s][0];
++
++      // A repeated pass, or the codewords counted in FAIL_COUNT
++      for (int i = 0; i < 40 && !repeated && !retired; i++) begin
++        apb_read(REG_FAIL_COUNT, failed);
++        repeated = cw_iter[s][0] > decodes;
++        retired = !repeated && failed == 32'(counts[EV_FAIL] + 4);
++      end
++
++      if (repeated) begin
++        if (decodes >= expected && !past_cap)
++          fail($sformatf("%s: sector %0d started decode %0d of its codewords, past the cap of %0d", what, serial,
++                         decodes + 1, expected));
++        past_cap |= decodes >= expected;
++        continue;
++      end
++      if (!retired) begin
++        fail($sformatf("%s: after decode %0d of sector %0d neither a repeated pass nor FAIL_COUNT %0d", what, decodes,
++                       serial, counts[EV_FAIL] + 4));
++        return;
++      end
++
++      note($sformatf("%s: sector %0d retired as failed after %0d decodes", what, serial, decodes));
++      if (decodes != expected)
++        fail($sformatf("%s: the codewords of sector %0d retired as failed after %0d decodes, expected the cap of %0d",
++                       what, serial, decodes, expected));
++      for (int k = 0; k < repeat_q.size(); k++)
++        if (repeat_q[k] == s) begin
++          repeat_q.delete(k);
++          break;
++        end
++      for (int c = 0; c < 4; c++) retire(s, c, 1'b1);
++      update_sector(s);
++      return;
++    end
++    fail($sformatf("%s: sector %0d still decoding after %0d decodes", what, serial, decodes));
++  endtask
++
++  // STATUS.CTRL_PENDING reads 1 from the release of a core reset until the core has taken a value.
++  task automatic expect_pending(input string what);
++    logic [31:0] status;
++    apb_read(REG_STATUS, status);
++    if (status !== 32'h1)
++      fail($sformatf("%s: STATUS reads %h at the first read after the core reset, expected CTRL_PENDING", what, status));
++  endtask
++
++  task automatic core_reset_low();
++    @(sampled);
++    #(period_ns * 0.3);
++    rst_n = 1'b0;
++    model_core_reset();
++  endtask
++
++  task automatic core_reset_high(input string what);
++    #(period_ns * 0.5);
++    rst_n = 1'b1;
++    note($sformatf("%s: core reset released", what));
++  endtask
++
++  // Documented power-up sequence, CTRL written before rst_n is released
++  task automatic test_ctrl_power_up();
++    plan_conv(0, 0, 0, 0, 0);
++
++    // Both resets low with both clocks running
++    core_reset_low();
++    presetn = 1'b0;
++    ctrl_value = 32'd4;
++    repeat (4) @(posedge pclk);
++    #1.1;
++    presetn = 1'b1;
++    note("APB reset released, core still in reset");
++
++    // Setup phase of the write on the fourth pclk edge after the release
++    repeat (3) @(posedge pclk);
++    apb_write(REG_CTRL, 32'd2);
++    ctrl_value = 32'd2;
++    core_cap = 2;
++    apb_expect(REG_CTRL, 32'd2, "CTRL written before the core reset ends");
++
++    // det_new_avail rises at the next cycle and stays high for 20 cycles before the release
++    new_sector_limit = 1;
++    wait_cycles(21);
++    core_reset_high("power-up");
++    expect_pending("power-up");
++    follow_cap("first sector after power-up", 0, 2);
++    wait_ctrl_done();
++    end_checks("ctrl_power_up", 1'b1);
++  endtask
++
++  // Core reset alone, CTRL written while rst_n is low
++  task automatic test_ctrl_core_reset();
++    set_cap(2);
++    plan_conv(0, 0, 0, 0, 0);
++    wait_cycles(200);
++
++    core_reset_low();
++    new_sector_limit = 1;
++    wait_cycles(20);
++    apb_write(REG_CTRL, 32'd3);
++    ctrl_value = 32'd3;
++    core_cap = 3;
++    note("CTRL of 3 written in the core reset");
++    wait_cycles(10);
++    core_reset_high("core reset alone");
++    expect_pending("core reset alone");
++    follow_cap("first sector after the core reset", 0, 3);
++    wait_ctrl_done();
++    apb_expect(REG_CTRL, 32'd3, "CTRL kept across the core reset");
++    end_checks("ctrl_core_reset", 1'b1);
++  endtask
++
++  // Core reset alone, pclk stopped across its release
++  localparam int PCLK_STOP_CYCLES = 300;
++
++  task automatic test_ctrl_pclk_stopped();
++    int offered = -1;
++    set_cap(2);
++    plan_conv(0, 0, 0, 0, 0);
++    wait_cycles(200);
++
++    // Released as in ctrl_core_reset, with pclk held low from 10 cycles before
++    core_reset_low();
++    new_sector_limit = 1;
++    wait_cycles(36);
++    pclk_run = 1'b0;
++    note("pclk stopped");
++    wait_cycles(10);
++    core_reset_high("pclk stopped");
++
++    // No pass without a transfer
++    for (int i = 1; i <= PCLK_STOP_CYCLES; i++) begin
++      @(sampled);
++      if (det_ext_valid === 1'b1 && offered < 0) begin
++        offered = i;
++        fail($sformatf("pass offered (det_ext_new %b) %0d cycles after rst_n rose, with pclk stopped", det_ext_new, i));
++      end
++    end
++    pclk_run = 1'b1;
++    note("pclk running again");
++    expect_pending("pclk restarted");
++    follow_cap("first sector after pclk restarted", 0, 2);
++    wait_ctrl_done();
++    apb_expect(REG_CTRL, 32'd2, "CTRL kept across the core reset");
++    end_checks("ctrl_pclk_stopped", 1'b1);
++  endtask
++
++  // Short core resets across the capture cycle of the counter snapshot
++  localparam int  SWEEP_OFFSETS  = 60;
++  localparam real SHORT_RESET_NS = 1.5;
++
++  task automatic wait_capture_opening(input string what);
++    int openings = snapshot_openings;
++    if (snapshot_checks == 0) begin
++      @(posedge pclk);
++      return;
++    end
++    fork
++      @(snapshot_capture_opened);
++      repeat (100) @(posedge pclk);
++    join_any
++    disable fork;
++    if (snapshot_openings == openings) fail($sformatf("%s: no capture cycle of the counter snapshot in 100 pclk cycles", what));
++  endtask
++
++  task automatic test_snapshot_reset();
++    int not_pending = 0;
++    int first_not_pending = -1;
++    logic [31:0] status;
++
++    if (snapshot_checks == 0) note("no snapshot check bound: the core resets follow pclk edges alone");
++    for (int k = 0; k < SWEEP_OFFSETS; k++) begin
++      real offset = PCLK_NS * k / SWEEP_OFFSETS;
++      string what = $sformatf("offset %0.3f ns", offset);
++      if (k % 10 == 0) note($sformatf("short core resets from %s into the capture cycle", what));
++
++      // A write error makes ERROR_COUNT non-zero
++      inject_stray(k % SLOTS, 4);
++      repeat (20) @(posedge pclk);
++      apb_expect(REG_ERROR_COUNT, 32'd1, {what, ": ERROR_COUNT before the reset"});
++
++      wait_capture_opening(what);
++      #(offset);
++      rst_n = 1'b0;
++      model_core_reset();
++      #(SHORT_RESET_NS);
++      rst_n = 1'b1;
++
++      apb_read(REG_STATUS, status);
++      if (status !== 32'h1) begin
++        not_pending++;
++        if (first_not_pending < 0) first_not_pending = k;
++      end
++      wait_ctrl_done();
++
++      // Counters back at 0 after the next refresh, with the change flagged
++      repeat (20) @(posedge pclk);
++      apb_expect(REG_ERROR_COUNT, 32'h0, {what, ": ERROR_COUNT after the reset"});
++      apb_expect(REG_IRQ_STATUS, 32'h4, {what, ": IRQ_STATUS after the reset"});
++      apb_write(REG_IRQ_STATUS, 32'h4);
++    end
++
++    note($sformatf("%0d short core resets, %0d capture cycles opened, the snapshot changed in %0d", SWEEP_OFFSETS,
++                   snapshot_openings, snapshot_changes));
++    if (snapshot_changes > 0)
++      fail($sformatf("u_snapshot.q changed under a capture %0d times in %0d short core resets", snapshot_changes,
++                     SWEEP_OFFSETS));
++    if (not_pending > 0)
++      fail($sformatf("STATUS not pending at the first read after %0d of %0d short core resets, first at offset %0.3f ns",
++                     not_pending, SWEEP_OFFSETS, PCLK_NS * first_not_pending / SWEEP_OFFSETS));
++    end_checks("snapshot_reset", 1'b0);
++  endtask
++
    // Write queues under their worst traffic
    int load_cycles = 0;
    int reversed_boundaries = 0;
-@@ -744,6 +896,7 @@
-       "apb_regs":      return T_APB_REGS;
-       "single_sector": return T_SINGLE_SECTOR;
-       "queue_load":    return T_QUEUE_LOAD;
-+      "saturation":    return T_SATURATION;
-       default:         return T_UNKNOWN;
+@@ -732,19 +1131,24 @@
+ 
+   function automatic test_t test_from_name(string name);
+     case (name)
+-      "workload":      return T_WORKLOAD;
+-      "stragglers":    return T_STRAGGLERS;
+-      "prefetch_load": return T_PREFETCH_LOAD;
+-      "backpressure":  return T_BACKPRESSURE;
+-      "complement":    return T_COMPLEMENT;
+-      "core_reset":    return T_CORE_RESET;
+-      "apb_reset":     return T_APB_RESET;
+-      "wr_errors":     return T_WR_ERRORS;
+-      "iter_cap":      return T_ITER_CAP;
+-      "apb_regs":      return T_APB_REGS;
+-      "single_sector": return T_SINGLE_SECTOR;
+-      "queue_load":    return T_QUEUE_LOAD;
+-      default:         return T_UNKNOWN;
++      "workload":          return T_WORKLOAD;
++      "stragglers":        return T_STRAGGLERS;
++      "prefetch_load":     return T_PREFETCH_LOAD;
++      "backpressure":      return T_BACKPRESSURE;
++      "complement":        return T_COMPLEMENT;
++      "core_reset":        return T_CORE_RESET;
++      "apb_reset":         return T_APB_RESET;
++      "wr_errors":         return T_WR_ERRORS;
++      "iter_cap":          return T_ITER_CAP;
++      "apb_regs":          return T_APB_REGS;
++      "single_sector":     return T_SINGLE_SECTOR;
++      "queue_load":        return T_QUEUE_LOAD;
++      "saturation":        return T_SATURATION;
++      "ctrl_power_up":     return T_CTRL_POWER_UP;
++      "ctrl_core_reset":   return T_CTRL_CORE_RESET;
++      "ctrl_pclk_stopped": return T_CTRL_PCLK_STOPPED;
++      "snapshot_reset":    return T_SNAPSHOT_RESET;
++      default:             return T_UNKNOWN;
      endcase
    endfunction
-@@ -764,6 +917,7 @@
+ 
+@@ -764,6 +1168,11 @@
    initial begin wait (test_started); if (test_id == T_APB_REGS) begin test_apb_regs(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_id == T_SINGLE_SECTOR) begin test_single_sector(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_id == T_QUEUE_LOAD) begin test_queue_load(); test_finished = 1'b1; end end
 +  initial begin wait (test_started); if (test_id == T_SATURATION) begin test_saturation(); test_finished = 1'b1; end end
++  initial begin wait (test_started); if (test_id == T_CTRL_POWER_UP) begin test_ctrl_power_up(); test_finished = 1'b1; end end
++  initial begin wait (test_started); if (test_id == T_CTRL_CORE_RESET) begin test_ctrl_core_reset(); test_finished = 1'b1; end end
++  initial begin wait (test_started); if (test_id == T_CTRL_PCLK_STOPPED) begin test_ctrl_pclk_stopped(); test_finished = 1'b1; end end
++  initial begin wait (test_started); if (test_id == T_SNAPSHOT_RESET) begin test_snapshot_reset(); test_finished = 1'b1; end end
  
    task automatic run_test();
      test_id = test_from_name(test_name);
