@@ -6,7 +6,7 @@
 
 REV_B_DIR      = build/rev_b
 REV_B_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-REV_B_PATCHES := eco/revision_b/rtl.patch eco/revision_b/tb.patch eco/revision_b/model.patch
+REV_B_PATCHES := eco/revision_b/rtl.patch eco/revision_b/tb.patch eco/revision_b/tb_checks.patch eco/revision_b/model.patch
 REV_B_SOURCES := $(REV_B_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*) model/ilb_model.py tests/test_model.py
 REV_B_RTL      = $(addprefix $(REV_B_DIR)/,$(REV_B_FILES))
 REV_B_DESIGN   = $(REV_B_DIR)/design.json
