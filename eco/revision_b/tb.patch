@@ -90,10 +90,11 @@
      dec_wr_converged = dec_wr_last ? wr_job.converged : rand32() % 2 == 1;
 --- a/tb/ilb_tb_checks.sv
 +++ b/tb/ilb_tb_checks.sv
-@@ -265,6 +265,60 @@
- bind ilb_apb_regs ilb_tb_reset_check #(.UNIT("core side of the APB registers"), .WIDTH(3)) u_core_reset_check (
-   .clk (clk), .reset_n (reset_n), .state ({control_ack, control_wanted, counter_request}), .reset_value (3'b010));
+@@ -295,3 +295,63 @@
+ endmodule
  
+ bind ilb_write_queue ilb_tb_queue_monitor #(.DEPTH(WQ_DEPTH)) u_queue_monitor (.clk (clk), .occupancy (held));
++
 +// Counter snapshot under capture
 +// The APB side loads its counter copies from the core's snapshot at the pclk
 +// edge that ends a cycle with its capture condition high. The snapshot must
@@ -113,18 +114,24 @@
 +  logic [71:0] latest;
 +  logic [71:0] earlier;
 +  real         change_ns;
++  bit          changed;
 +
 +  initial begin
 +    name = unit_name($sformatf("%m"));
 +    change_ns = 0.0;
++    changed = 1'b0;
 +    ilb_tb.snapshot_checks++;
 +  end
 +
++  // Any change since the last pclk edge, so that one undone within the cycle counts too
 +  always @(snapshot) begin
 +    earlier = latest;
 +    latest = snapshot;
 +    change_ns = $realtime;
++    changed = 1'b1;
 +  end
++
++  always @(posedge pclk) changed <= 1'b0;
 +
 +  // Start of a capture cycle, where the bench can place a reset
 +  always @(capture) begin
@@ -134,7 +141,7 @@
 +    end
 +  end
 +
-+  assert property (@(posedge pclk) disable iff (preset_n !== 1'b1 || scan_mode !== 1'b0) capture |-> $stable(snapshot))
++  assert property (@(posedge pclk) disable iff (preset_n !== 1'b1 || scan_mode !== 1'b0) capture |-> !changed)
 +    else begin
 +      message = $sformatf("%s.u_snapshot.q changed from %h to %h %0.3f ns before a capture edge, with counters_capture high",
 +                          name, earlier, latest, $realtime - change_ns);
@@ -147,10 +154,6 @@
 +
 +bind ilb_apb_regs ilb_tb_snapshot_check u_snapshot_check (
 +  .pclk (pclk), .preset_n (preset_n), .scan_mode (scan_mode), .capture (counters_capture), .snapshot (u_snapshot.q));
-+
- // Write-queue occupancy
- // Each queue reports its entries held in every cycle, so that a run can give
- // the peak of each queue and not only the maximum that QUEUE_PEAK keeps.
 --- a/tb/ilb_tb_model.svh
 +++ b/tb/ilb_tb_model.svh
 @@ -378,7 +378,9 @@
