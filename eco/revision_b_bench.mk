@@ -30,7 +30,7 @@ rev_b_signoff_runs = python3 -c "import json; bench = json.load(open('$(REV_B_DE
   print(' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in bench['plusargs']))"
 rev_b_bench_seconds = python3 -c "import json; print(json.load(open('$(REV_B_DESIGN)'))['bench']['seconds'])"
 
-.PHONY: bench-b bench-b-cases mutants-b model-b
+.PHONY: bench-b bench-b-cases bench-b-reset-cases mutants-b model-b
 
 bench-b: $(REV_B_BENCH)
 	@echo "bench-b: revision B's bench on revision B's RTL"
@@ -90,8 +90,48 @@ bench-b-cases: $(REV_B_BENCH_ON_A) $(REV_A_BENCH_ON_B)
 	$(call rev_b_expect_failure,b_bench_a_rtl,$(REV_B_BENCH_ON_A),saturation,$(REV_B_CASE_MESSAGE),$(REV_B_CASE_ERRORS))
 	$(call rev_b_expect_failure,a_bench_b_rtl,$(REV_A_BENCH_ON_B),single_sector,$(REV_A_MISMATCH),$(REV_A_ERRORS))
 
+# Cases of the reset runs
+# Each reset run must fail on revision B's handshakes as they stood before
+# their repair for a reset of one domain alone. The case takes revision B's
+# ilb_apb_regs.sv and ilb_sync.sv back with a reverse patch of the repair,
+# and builds them with revision B's bench before the checks' patch, whose
+# reset values of the synchronizers the old handshakes do not have.
+REV_B_RESET_CASE_DIR   = $(REV_B_CASE_DIR)/reset_unrepaired
+REV_B_RESET_CASE_PATCH = tests/cases/handshakes_before_reset_repair.patch
+REV_B_RESET_CASE_FILES = $(REV_B_DIR)/rtl/ilb_apb_regs.sv $(REV_B_DIR)/rtl/ilb_sync.sv
+REV_B_RESET_CASE_RTL   = $(foreach file,$(REV_B_RTL),$(if $(filter $(REV_B_RESET_CASE_FILES),$(file)), \
+                           $(REV_B_RESET_CASE_DIR)/rtl/$(notdir $(file)),$(file)))
+REV_B_RESET_BENCH      = $(REV_B_RESET_CASE_DIR)/verilator/Vilb_tb
+
+REV_B_RESET_CAP_A        = ^ERROR ctrl_power_up .*: the codewords of sector 0 retired as failed after 4 decodes, expected the cap of 2
+REV_B_RESET_CAP_A_ALL    = first sector after power-up: .*the cap of 2
+REV_B_RESET_CAP_B        = ^ERROR ctrl_core_reset .*: the codewords of sector 0 retired as failed after 2 decodes, expected the cap of 3
+REV_B_RESET_CAP_B_ALL    = first sector after the core reset: .*the cap of 3
+REV_B_RESET_PCLK         = ^ERROR ctrl_pclk_stopped .*: pass offered \(det_ext_new 1\) [0-9]+ cycles after rst_n rose, with pclk stopped
+REV_B_RESET_PCLK_ALL     = with pclk stopped
+REV_B_RESET_SNAPSHOT     = ^ERROR snapshot_reset .*: u_apb_regs\.u_snapshot\.q changed from [0-9a-f]+ to [0-9a-f]+ [0-9.]+ ns before a capture edge
+REV_B_RESET_SNAPSHOT_ALL = u_snapshot\.q changed
+
+$(REV_B_RESET_CASE_DIR)/patched.ok: $(REV_B_DIR)/patched.ok $(REV_B_RESET_CASE_PATCH)
+	rm -rf $(REV_B_RESET_CASE_DIR)/rtl $(REV_B_RESET_CASE_DIR)/tb $@
+	mkdir -p $(REV_B_RESET_CASE_DIR)/rtl
+	cp $(REV_B_RESET_CASE_FILES) $(REV_B_RESET_CASE_DIR)/rtl/
+	cp -r tb $(REV_B_RESET_CASE_DIR)/
+	patch -d $(REV_B_RESET_CASE_DIR) -p1 --no-backup-if-mismatch --batch < $(REV_B_RESET_CASE_PATCH)
+	patch -d $(REV_B_RESET_CASE_DIR) -p1 --no-backup-if-mismatch --batch < eco/revision_b/tb.patch
+	touch $@
+
+$(REV_B_RESET_BENCH): $(REV_B_RESET_CASE_DIR)/patched.ok
+	$(call rev_b_verilate,$(@D),$(REV_B_RESET_CASE_DIR)/tb,$(REV_B_RESET_CASE_RTL))
+
+bench-b-reset-cases: $(REV_B_RESET_BENCH)
+	$(call rev_b_expect_failure,reset_power_up,$(REV_B_RESET_BENCH),ctrl_power_up,$(REV_B_RESET_CAP_A),$(REV_B_RESET_CAP_A_ALL))
+	$(call rev_b_expect_failure,reset_core,$(REV_B_RESET_BENCH),ctrl_core_reset,$(REV_B_RESET_CAP_B),$(REV_B_RESET_CAP_B_ALL))
+	$(call rev_b_expect_failure,reset_pclk_stopped,$(REV_B_RESET_BENCH),ctrl_pclk_stopped,$(REV_B_RESET_PCLK),$(REV_B_RESET_PCLK_ALL))
+	$(call rev_b_expect_failure,reset_snapshot,$(REV_B_RESET_BENCH),snapshot_reset,$(REV_B_RESET_SNAPSHOT),$(REV_B_RESET_SNAPSHOT_ALL))
+
 # The cases run with the cases of the project's other checks.
-checks-selftest: bench-b-cases
+checks-selftest: bench-b-cases bench-b-reset-cases
 
 # Mutants of the clamp
 # Each edit changes one line of revision B's ilb_dec_port.sv. A mutant is
