@@ -53,8 +53,14 @@ model-b: $(REV_B_DIR)/patched.ok
 
 # Cases across the revisions
 # Each bench must fail on the other revision's RTL, and every error that it
-# prints must be a read of -8 where it expects -7, or the reverse.
+# prints must be a read of -8 where it expects -7, or the reverse. The checks
+# bound into the design follow the handshakes of the RTL under them, which
+# revision B's repair for resets of one domain alone changed, so each bench
+# takes the checks of the RTL it runs on: revision B's bench without the
+# checks patch of the repair, and the released bench with it.
 REV_B_CASE_DIR     = build/rev_b_cases
+REV_B_TB_ON_A      = $(REV_B_CASE_DIR)/b_bench_a_checks
+REV_A_TB_ON_B      = $(REV_B_CASE_DIR)/a_bench_b_checks
 REV_B_BENCH_ON_A   = $(REV_B_CASE_DIR)/b_bench_a_rtl/Vilb_tb
 REV_A_BENCH_ON_B   = $(REV_B_CASE_DIR)/a_bench_b_rtl/Vilb_tb
 REV_B_CASE_MESSAGE = ^ERROR saturation .*: saturation case LLR -8 ext 0: read 8, expected 9
@@ -62,11 +68,29 @@ REV_B_CASE_ERRORS  = read 8, expected 9
 REV_A_MISMATCH     = ^ERROR single_sector .*: sector 0 .* iteration 1 beat [0-9]+ index [0-9]+: read 9, expected 8 \(LLR 8, extrinsic 0\)
 REV_A_ERRORS       = read 9, expected 8
 
-$(REV_B_BENCH_ON_A): $(REV_B_DIR)/patched.ok $(TB_RTL)
-	$(call rev_b_verilate,$(@D),$(REV_B_TB),$(TB_RTL))
+# Copy the released bench into a folder and apply patches to the copy
+# Arguments: folder, patches
+define rev_b_bench_copy
+	rm -rf $(1)/tb $(1)/patched.ok
+	mkdir -p $(1)
+	cp -r tb $(1)/
+	@for patch in $(2); do \
+	  echo "bench copy $(1): applying $$patch"; \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --batch < $$patch > /dev/null || exit 1; done
+	touch $(1)/patched.ok
+endef
 
-$(REV_A_BENCH_ON_B): $(REV_B_DIR)/patched.ok $(TB_SOURCES) $(TB_INCLUDES) $(TB_MODELS)
-	$(call rev_b_verilate,$(@D),tb,$(REV_B_RTL))
+$(REV_B_TB_ON_A)/patched.ok: $(REV_B_DIR)/patched.ok
+	$(call rev_b_bench_copy,$(REV_B_TB_ON_A),eco/revision_b/tb.patch)
+
+$(REV_A_TB_ON_B)/patched.ok: $(REV_B_DIR)/patched.ok
+	$(call rev_b_bench_copy,$(REV_A_TB_ON_B),eco/revision_b/tb_checks.patch)
+
+$(REV_B_BENCH_ON_A): $(REV_B_TB_ON_A)/patched.ok $(TB_RTL)
+	$(call rev_b_verilate,$(@D),$(REV_B_TB_ON_A)/tb,$(TB_RTL))
+
+$(REV_A_BENCH_ON_B): $(REV_A_TB_ON_B)/patched.ok
+	$(call rev_b_verilate,$(@D),$(REV_A_TB_ON_B)/tb,$(REV_B_RTL))
 
 # Run a bench on the wrong revision; it must fail with the message, and
 # every error must match the pattern
@@ -94,8 +118,8 @@ bench-b-cases: $(REV_B_BENCH_ON_A) $(REV_A_BENCH_ON_B)
 # Each reset run must fail on revision B's handshakes as they stood before
 # their repair for a reset of one domain alone. The case takes revision B's
 # ilb_apb_regs.sv and ilb_sync.sv back with a reverse patch of the repair,
-# and builds them with revision B's bench before the checks' patch, whose
-# reset values of the synchronizers the old handshakes do not have.
+# and builds them with revision B's bench without the checks patch of the
+# repair, as on revision A's RTL.
 REV_B_RESET_CASE_DIR   = $(REV_B_CASE_DIR)/reset_unrepaired
 REV_B_RESET_CASE_PATCH = tests/cases/handshakes_before_reset_repair.patch
 REV_B_RESET_CASE_FILES = $(REV_B_DIR)/rtl/ilb_apb_regs.sv $(REV_B_DIR)/rtl/ilb_sync.sv
@@ -113,16 +137,14 @@ REV_B_RESET_SNAPSHOT     = ^ERROR snapshot_reset .*: u_apb_regs\.u_snapshot\.q c
 REV_B_RESET_SNAPSHOT_ALL = u_snapshot\.q changed
 
 $(REV_B_RESET_CASE_DIR)/patched.ok: $(REV_B_DIR)/patched.ok $(REV_B_RESET_CASE_PATCH)
-	rm -rf $(REV_B_RESET_CASE_DIR)/rtl $(REV_B_RESET_CASE_DIR)/tb $@
+	rm -rf $(REV_B_RESET_CASE_DIR)/rtl $@
 	mkdir -p $(REV_B_RESET_CASE_DIR)/rtl
 	cp $(REV_B_RESET_CASE_FILES) $(REV_B_RESET_CASE_DIR)/rtl/
-	cp -r tb $(REV_B_RESET_CASE_DIR)/
 	patch -d $(REV_B_RESET_CASE_DIR) -p1 --no-backup-if-mismatch --batch < $(REV_B_RESET_CASE_PATCH)
-	patch -d $(REV_B_RESET_CASE_DIR) -p1 --no-backup-if-mismatch --batch < eco/revision_b/tb.patch
 	touch $@
 
-$(REV_B_RESET_BENCH): $(REV_B_RESET_CASE_DIR)/patched.ok
-	$(call rev_b_verilate,$(@D),$(REV_B_RESET_CASE_DIR)/tb,$(REV_B_RESET_CASE_RTL))
+$(REV_B_RESET_BENCH): $(REV_B_RESET_CASE_DIR)/patched.ok $(REV_B_TB_ON_A)/patched.ok
+	$(call rev_b_verilate,$(@D),$(REV_B_TB_ON_A)/tb,$(REV_B_RESET_CASE_RTL))
 
 bench-b-reset-cases: $(REV_B_RESET_BENCH)
 	$(call rev_b_expect_failure,reset_power_up,$(REV_B_RESET_BENCH),ctrl_power_up,$(REV_B_RESET_CAP_A),$(REV_B_RESET_CAP_A_ALL))
