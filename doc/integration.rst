@@ -201,17 +201,15 @@ Write-queue depth
 
 The block is built with ``WQ_DEPTH`` 3, the depth of each of its 18 bank
 write queues, and the hardened views carry that depth. Another depth needs a
-build of its own (``make place WQ_DEPTH=N``). The depth changes nothing at the
-ports. It matters only when the decoder writes back two codewords back to
-back in an order other than the next slot up, which brings two writes to one
-bank within three cycles. A second stream whose slot lies one below the
-first's brings them in consecutive cycles. At depth 1 each such pair of
-streams holds the write stream back for about four cycles with
-``dec_wr_ready`` low, and at depth 2 or 3 it does not. The detector's streams
-did not stall at any depth under that traffic, and the workload, which writes
-back in slot order, used one entry at every depth (see :doc:`spec`, Bank
-arbitration and write queues). Depth 3 was chosen for the block's size, and
-it buys no throughput over depth 2.
+build of its own (``make place WQ_DEPTH=N``). At depth 1 a write stream that
+runs beside the decoder's read of a codeword in its second or later decode can
+be held for one or two cycles with ``dec_wr_ready`` low, and two streams back
+to back in an order other than the next slot up hold it for about four. At
+depth 2 or 3 neither happens. The detector's streams do not stall at any
+depth in either case, and the workload, which writes back in slot order, used
+one entry at every depth (see :doc:`spec`, Bank arbitration and write
+queues). Depth 3 was chosen for the block's size, and it buys no throughput
+over depth 2.
 
 Pins and the notch
 ------------------

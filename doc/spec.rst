@@ -172,8 +172,11 @@ first of the next can use the same bank.
 
 Each queue has ``WQ_DEPTH`` entries, three in this design. Within one write
 stream a bank gets a word every four or five beats, and a queue head waits at
-most two cycles, so one entry is enough. Two streams sent back to back can
-bring two writes to one bank sooner. When the second stream's slot lies one
+most two cycles. An entry's credit returns four cycles after its beat is
+taken, plus that wait, so at depth 1 a write that waits behind a decoder read
+can hold its own stream for one or two cycles. From depth 2 on, one stream
+never waits. Two streams sent back to back can bring two writes to one bank
+sooner. When the second stream's slot lies one
 to three below the first's, modulo 9, the two writes come in consecutive
 cycles. For example, the last beat of the stream for slot ``s+1`` writes word
 287 to bank ``(s+1+287) mod 9 = s``, and the first beat of the stream for slot
