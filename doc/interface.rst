@@ -205,7 +205,7 @@ previous decode.
      - -8 to +7
      - -8 (``4'b1000``)
    * - B
-     - 1.4
+     - 1.4 and 1.5
      - -7 to +7
      - -7 (``4'b1001``)
 
