@@ -105,15 +105,18 @@ Passes
 ~~~~~~
 
 The block starts each pass on the extrinsic stream. The detector returns
-the pass's LLRs on the LLR stream, in the same order, with any latency.
+the pass's LLRs on the LLR stream, in the same order, with any latency. It
+transfers LLR beat ``j`` of a pass only after extrinsic beat ``j``.
 
 - A **new-sector pass** starts when four slots are free, ``det_new_avail``
   is high and the control registers have reached the core (see APB reset
   and core reset below). Its extrinsic beats are all zero. The block takes
   the four lowest-numbered free slots, codeword ``c`` in the ``c``-th
-  lowest. Once ``det_new_avail`` is high, the detector must keep it high
-  until it has taken a first beat with ``det_ext_new`` set, because the
-  block may already have committed the pass.
+  lowest. A slot freed within four cycles before the pass's first extrinsic
+  beat is offered may be passed over. Once ``det_new_avail`` is high, the
+  detector must keep it high until it has taken a first beat with
+  ``det_ext_new`` set, because the block may already have committed the
+  pass.
 - A **repeated pass** of a sector starts when every codeword of the sector
   that has not retired has been decoded and its write-back has drained.
   Nibble ``c`` of beat ``j`` is then the extrinsic that the decoder last
@@ -133,7 +136,7 @@ The block counts LLR beats itself. A beat that should be the first of a
 pass and lacks ``det_llr_first``, a beat in mid-pass with ``det_llr_first``
 set, and a repeated pass whose first ``det_llr_tag`` differs from the tag
 sent, each count once in ``ERROR_COUNT.DET`` and are otherwise taken as if
-they were correct.
+they were correct. A beat with two of these errors counts once.
 
 A codeword is ready for the decoder once the last LLR word of its pass has
 reached its bank, a few cycles after the pass's last LLR beat.
@@ -174,7 +177,8 @@ bits ``255:128``).
      - A write beat is offered.
    * - ``dec_wr_ready``
      - out
-     - The block takes the beat.
+     - The block takes the beat. High out of reset, and low only while a
+       write queue that a waiting beat needs has no room.
    * - ``dec_wr_data[255:0]``
      - in
      - New extrinsics, lane A for word ``2k`` and lane B for ``2k+1``.
@@ -251,6 +255,9 @@ no stream has yet been taken for that read. The outcomes are:
    * - not valid
      - Every beat is taken and dropped; the slot table does not change.
        Counted in ``ERROR_COUNT.WR``.
+
+A stream in error counts at its last beat, in ``ERROR_COUNT.WR`` only, also
+on the decode that reaches the cap.
 
 When two codewords are in decode with their reads ended, their streams may
 come in either order, but one stream must end before the next begins.
