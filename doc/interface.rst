@@ -278,9 +278,11 @@ Order rules
 APB interface
 -------------
 
-APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
-``apb_pready`` rises in the second cycle of the access phase. Bits
-``apb_paddr[1:0]`` are ignored.
+APB3, 32-bit, on ``pclk``. A transfer has one wait state, because
+``apb_pready`` rises in the second cycle of the access phase. After
+``presetn`` rises, ``apb_pready`` rises at the earliest on the third ``pclk``
+edge, so a transfer whose access phase begins on the first edge has two wait
+states. Bits ``apb_paddr[1:0]`` are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -300,7 +302,7 @@ APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
      - RW
      - 0x00000004
      - ``[3:0] ITER_CAP``: global iterations before a codeword retires as
-       failed, 1 to 15. A write of 0 stores 1. Other bits read 0.
+       failed, 1 to 15. A write of 0 stores 1.
    * - 0x008
      - ``STATUS``
      - RO
@@ -349,7 +351,8 @@ APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
 
 An access to any other offset completes with ``apb_pslverr`` high, reads 0
 and changes nothing. A write to a read-only register is ignored without an
-error. Counters wrap at 16 bits.
+error. Bits that the table does not list read 0, and writes to them are
+ignored. Counters wrap at 16 bits.
 
 The counters are kept in the core. The APB side holds copies that are
 refreshed by a handshake that runs continuously, so a read returns a value
@@ -378,7 +381,8 @@ Status
      - Description
    * - ``sts_irq``
      - out
-     - Level interrupt, ``pclk`` domain, from a flop.
+     - Level interrupt, ``pclk`` domain, from a flop. It follows
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``pclk`` cycle later.
 
 Test
 ----
@@ -429,9 +433,9 @@ arrived, so the first sector after the reset uses the cap that ``CTRL``
 holds.
 
 **APB reset alone** (``presetn``). The APB registers return to their reset
-values and ``sts_irq`` falls. The core keeps running on its current control
-values until the transfer that the end of the reset starts brings it the
-defaults. The core's counters are kept, and the APB copies show them again
+values, and ``sts_irq`` falls at the first ``pclk`` edge of the reset. The
+core keeps running on its current control values until the transfer that the
+end of the reset starts brings it the defaults. The core's counters are kept, and the APB copies show them again
 at their next refresh.
 
 **Test mode changes** (``scan_mode``). ``scan_mode`` may change only while
