@@ -308,7 +308,8 @@ states. Bits ``apb_paddr[1:0]`` are ignored.
      - RO
      - 0x00000000
      - ``[0] CTRL_PENDING``: a control transfer to the core has not yet
-       completed.
+       completed. Free while ``rst_n`` is low, and 1 from its release until
+       the core has taken a value.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -364,11 +365,18 @@ Control transfer
 
 ``CTRL`` reaches the core by a synchronized handshake. A transfer starts at
 a write to ``CTRL``, at the end of an APB reset and at the end of a core
-reset; a transfer requested while another runs follows it. ``CTRL_PENDING``
-is high from the request until the core has taken the value. A sector takes
-the core's value when its new-sector pass starts, so a sector that entered
-before the transfer completed keeps the old cap. Which sector is the first
-to get a value written in mid-sector is free within that window.
+reset, and a transfer requested while another runs follows it. While
+``rst_n`` is high, ``CTRL_PENDING`` reads 1 from the request until the core
+has taken the value. A sector takes the core's value when its new-sector
+pass starts, so a sector that entered before the transfer completed keeps
+the old cap. Which sector is the first to get a value written in mid-sector
+is free within that window.
+
+After a core reset the core takes only a transfer that the APB side began
+after the release. The first sector after the reset therefore uses the value
+that ``CTRL`` holds when ``rst_n`` is released, or a later one. No pass starts
+before that value has arrived. If ``pclk`` is stopped across the release, the
+core waits until it runs.
 
 Status
 ------
@@ -426,11 +434,13 @@ their work in flight at the same reset: a codeword that the decoder read
 before the reset must never be written back after it, because the block
 cannot tell it from a codeword read since, and an LLR stream of a pass
 started before the reset must not continue. A write stream that crosses
-the reset must end before the first decoder read after it. The core's counters return to 0, and so do
-the APB copies at their next refresh. The APB registers keep their values,
-and the core requests a control transfer. No pass starts until it has
-arrived, so the first sector after the reset uses the cap that ``CTRL``
-holds.
+the reset must end before the first decoder read after it. The core's
+counters return to 0. A refresh in flight across the reset carries the
+values from before it, and the APB copies show the zeros at the next
+refresh. The APB registers keep their values, and the core requests a
+control transfer. No pass starts until it has arrived, so the first sector
+after the reset uses the cap that ``CTRL`` holds at the release, or a later
+value.
 
 **APB reset alone** (``presetn``). The APB registers return to their reset
 values, and ``sts_irq`` falls at the first ``pclk`` edge of the reset. The
