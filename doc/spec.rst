@@ -408,9 +408,11 @@ resets are asserted (see :doc:`interface`, Resets).
 while a transfer runs, toggles the request, and waits for the core's
 acknowledge. A transfer starts at a write to ``CTRL``, at the end of an APB
 reset, so that the core takes the defaults (R11), and at the end of a core
-reset. In the last case the core asks the APB side for the transfer, and no
-pass starts until it has arrived, so that the core never runs on defaults that
-``CTRL`` does not show (S3). The core samples its copy when a sector enters.
+reset. In the last case the core asks the APB side for a transfer and takes
+only one that the APB side began after the release. No pass starts until it
+has arrived, even with ``pclk`` stopped across the release, so that the core
+never runs on a value older than the one that ``CTRL`` holds at the release
+(S3). The core samples its copy when a sector enters.
 Counters cross back by a handshake that refreshes continuously.
 
 Array indices
