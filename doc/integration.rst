@@ -67,7 +67,9 @@ Supply ``clk`` from the channel's core clock and ``pclk`` from the APB clock.
 The two are asynchronous, and the block synchronizes everything that crosses
 between them. ``pclk`` must run whenever the core is to start work, because
 the end of every core reset waits for a control transfer from the APB side.
-In scan shift mode both clocks run at the shift period given in :doc:`spec`.
+At other times ``pclk`` may stop. The core runs on, and the counter copies
+and control transfers resume when it runs again. In scan shift mode both
+clocks run at the shift period given in :doc:`spec`.
 
 The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
@@ -109,8 +111,14 @@ Resets and reset sequencing
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are asserted
 asynchronously and released inside the block, two edges of their own clock
-after they rise, so each clock must run for the release to take effect. Either
-reset can be asserted alone, with the outcome given in :doc:`interface`.
+after they rise, so each clock must run for the release to take effect.
+Apart from the five handshake outputs (see :doc:`interface`, Resets), a reset
+acts only on edges of its own clock. Until ``pclk`` has run with ``presetn``
+low, ``sts_irq`` and the APB registers can hold any value, and a core released
+before then can start on an undefined iteration cap. Until ``clk`` has run
+with ``rst_n`` low, the counter copies can show any value. Step 1 of the
+power-up sequence below avoids both. Either reset can be asserted alone, with
+the outcome given in :doc:`interface`.
 
 At power-up, use this sequence.
 
@@ -141,7 +149,10 @@ Scan
 
 Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. For test, set
 ``scan_mode`` to 1, which bypasses the synchronizers and reset
-synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz.
+synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz. In
+capture, pulse ``clk`` and ``pclk`` in separate cycles, and change ``rst_n``
+and ``presetn`` only between capture cycles, because mode ``shift`` times no
+hold between the two clocks or from the reset pins.
 
 The chip's test controller must change ``scan_mode`` only while it holds both
 ``rst_n`` and ``presetn`` low, on entering test mode and on leaving it. A
