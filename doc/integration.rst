@@ -123,14 +123,13 @@ the outcome given in :doc:`interface`.
 At power-up, use this sequence.
 
 1. Assert both resets and start both clocks.
-2. Release ``presetn``. The block sends the default control values to the
-   core.
+2. Release ``presetn``. The APB registers take their defaults.
 3. Write ``CTRL`` if the defaults do not suit the channel.
 4. Release ``rst_n``. The core asks for the current control values, and it
    starts no pass until they have arrived.
 
 Other orders work too, because the core waits for its transfer in every case,
-but this one lets you check ``STATUS.CTRL_PENDING`` before traffic starts.
+but in this one the first sector takes the cap written in step 3.
 
 Reset the channel's detector and decoder together with ``rst_n``. The block
 drops every pass and stream in flight at a core reset. A decoder write stream
