@@ -67,7 +67,9 @@ Supply ``clk`` from the channel's core clock and ``pclk`` from the APB clock.
 The two are asynchronous, and the block synchronizes everything that crosses
 between them. ``pclk`` must run whenever the core is to start work, because
 the end of every core reset waits for a control transfer from the APB side.
-In scan shift mode both clocks run at the shift period given in :doc:`spec`.
+At other times ``pclk`` may stop. The core runs on, and the counter copies
+and control transfers resume when it runs again. In scan shift mode both
+clocks run at the shift period given in :doc:`spec`.
 
 The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
@@ -109,20 +111,25 @@ Resets and reset sequencing
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are asserted
 asynchronously and released inside the block, two edges of their own clock
-after they rise, so each clock must run for the release to take effect. Either
-reset can be asserted alone, with the outcome given in :doc:`interface`.
+after they rise, so each clock must run for the release to take effect.
+Apart from the five handshake outputs (see :doc:`interface`, Resets), a reset
+acts only on edges of its own clock. Until ``pclk`` has run with ``presetn``
+low, ``sts_irq`` and the APB registers can hold any value, and a core released
+before then can start on an undefined iteration cap. Until ``clk`` has run
+with ``rst_n`` low, the counter copies can show any value. Step 1 of the
+power-up sequence below avoids both. Either reset can be asserted alone, with
+the outcome given in :doc:`interface`.
 
 At power-up, use this sequence.
 
 1. Assert both resets and start both clocks.
-2. Release ``presetn``. The block sends the default control values to the
-   core.
+2. Release ``presetn``. The APB registers take their defaults.
 3. Write ``CTRL`` if the defaults do not suit the channel.
 4. Release ``rst_n``. The core asks for the current control values, and it
    starts no pass until they have arrived.
 
 Other orders work too, because the core waits for its transfer in every case,
-but this one lets you check ``STATUS.CTRL_PENDING`` before traffic starts.
+but in this one the first sector takes the cap written in step 3.
 
 Reset the channel's detector and decoder together with ``rst_n``. The block
 drops every pass and stream in flight at a core reset. A decoder write stream
@@ -141,7 +148,10 @@ Scan
 
 Hold ``scan_en`` and ``scan_mode`` at 0 in functional mode. For test, set
 ``scan_mode`` to 1, which bypasses the synchronizers and reset
-synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz.
+synchronizers, and shift with ``scan_en`` at 1 and both clocks at 100 MHz. In
+capture, pulse ``clk`` and ``pclk`` in separate cycles, and change ``rst_n``
+and ``presetn`` only between capture cycles, because mode ``shift`` times no
+hold between the two clocks or from the reset pins.
 
 The chip's test controller must change ``scan_mode`` only while it holds both
 ``rst_n`` and ``presetn`` low, on entering test mode and on leaving it. A
@@ -201,17 +211,15 @@ Write-queue depth
 
 The block is built with ``WQ_DEPTH`` 3, the depth of each of its 18 bank
 write queues, and the hardened views carry that depth. Another depth needs a
-build of its own (``make place WQ_DEPTH=N``). The depth changes nothing at the
-ports. It matters only when the decoder writes back two codewords back to
-back in an order other than the next slot up, which brings two writes to one
-bank within three cycles. A second stream whose slot lies one below the
-first's brings them in consecutive cycles. At depth 1 each such pair of
-streams holds the write stream back for about four cycles with
-``dec_wr_ready`` low, and at depth 2 or 3 it does not. The detector's streams
-did not stall at any depth under that traffic, and the workload, which writes
-back in slot order, used one entry at every depth (see :doc:`spec`, Bank
-arbitration and write queues). Depth 3 was chosen for the block's size, and
-it buys no throughput over depth 2.
+build of its own (``make place WQ_DEPTH=N``). At depth 1 a write stream that
+runs beside the decoder's read of a codeword in its second or later decode can
+be held for one or two cycles with ``dec_wr_ready`` low, and two streams back
+to back in an order other than the next slot up hold it for about four. At
+depth 2 or 3 neither happens. The detector's streams do not stall at any
+depth in either case, and the workload, which writes back in slot order, used
+one entry at every depth (see :doc:`spec`, Bank arbitration and write
+queues). Depth 3 was chosen for the block's size, and it buys no throughput
+over depth 2.
 
 Pins and the notch
 ------------------

@@ -105,15 +105,18 @@ Passes
 ~~~~~~
 
 The block starts each pass on the extrinsic stream. The detector returns
-the pass's LLRs on the LLR stream, in the same order, with any latency.
+the pass's LLRs on the LLR stream, in the same order, with any latency. It
+transfers LLR beat ``j`` of a pass only after extrinsic beat ``j``.
 
 - A **new-sector pass** starts when four slots are free, ``det_new_avail``
   is high and the control registers have reached the core (see APB reset
   and core reset below). Its extrinsic beats are all zero. The block takes
   the four lowest-numbered free slots, codeword ``c`` in the ``c``-th
-  lowest. Once ``det_new_avail`` is high, the detector must keep it high
-  until it has taken a first beat with ``det_ext_new`` set, because the
-  block may already have committed the pass.
+  lowest. A slot freed within four cycles before the pass's first extrinsic
+  beat is offered may be passed over. Once ``det_new_avail`` is high, the
+  detector must keep it high until it has taken a first beat with
+  ``det_ext_new`` set, because the block may already have committed the
+  pass.
 - A **repeated pass** of a sector starts when every codeword of the sector
   that has not retired has been decoded and its write-back has drained.
   Nibble ``c`` of beat ``j`` is then the extrinsic that the decoder last
@@ -133,7 +136,7 @@ The block counts LLR beats itself. A beat that should be the first of a
 pass and lacks ``det_llr_first``, a beat in mid-pass with ``det_llr_first``
 set, and a repeated pass whose first ``det_llr_tag`` differs from the tag
 sent, each count once in ``ERROR_COUNT.DET`` and are otherwise taken as if
-they were correct.
+they were correct. A beat with two of these errors counts once.
 
 A codeword is ready for the decoder once the last LLR word of its pass has
 reached its bank, a few cycles after the pass's last LLR beat.
@@ -174,7 +177,8 @@ bits ``255:128``).
      - A write beat is offered.
    * - ``dec_wr_ready``
      - out
-     - The block takes the beat.
+     - The block takes the beat. High out of reset, and low only while a
+       write queue that a waiting beat needs has no room.
    * - ``dec_wr_data[255:0]``
      - in
      - New extrinsics, lane A for word ``2k`` and lane B for ``2k+1``.
@@ -205,7 +209,7 @@ previous decode.
      - -8 to +7
      - -8 (``4'b1000``)
    * - B
-     - 1.4
+     - 1.4 and 1.5
      - -7 to +7
      - -7 (``4'b1001``)
 
@@ -252,6 +256,9 @@ no stream has yet been taken for that read. The outcomes are:
      - Every beat is taken and dropped; the slot table does not change.
        Counted in ``ERROR_COUNT.WR``.
 
+A stream in error counts at its last beat, in ``ERROR_COUNT.WR`` only, also
+on the decode that reaches the cap.
+
 When two codewords are in decode with their reads ended, their streams may
 come in either order, but one stream must end before the next begins.
 
@@ -271,9 +278,11 @@ Order rules
 APB interface
 -------------
 
-APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
-``apb_pready`` rises in the second cycle of the access phase. Bits
-``apb_paddr[1:0]`` are ignored.
+APB3, 32-bit, on ``pclk``. A transfer has one wait state, because
+``apb_pready`` rises in the second cycle of the access phase. After
+``presetn`` rises, ``apb_pready`` rises at the earliest on the third ``pclk``
+edge, so a transfer whose access phase begins on the first edge has two wait
+states. Bits ``apb_paddr[1:0]`` are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -293,13 +302,14 @@ APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
      - RW
      - 0x00000004
      - ``[3:0] ITER_CAP``: global iterations before a codeword retires as
-       failed, 1 to 15. A write of 0 stores 1. Other bits read 0.
+       failed, 1 to 15. A write of 0 stores 1.
    * - 0x008
      - ``STATUS``
      - RO
      - 0x00000000
      - ``[0] CTRL_PENDING``: a control transfer to the core has not yet
-       completed.
+       completed. Free while ``rst_n`` is low, and 1 from its release until
+       the core has taken a value.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -342,7 +352,8 @@ APB3, 32-bit, on ``pclk``. Every transfer has one wait state:
 
 An access to any other offset completes with ``apb_pslverr`` high, reads 0
 and changes nothing. A write to a read-only register is ignored without an
-error. Counters wrap at 16 bits.
+error. Bits that the table does not list read 0, and writes to them are
+ignored. Counters wrap at 16 bits.
 
 The counters are kept in the core. The APB side holds copies that are
 refreshed by a handshake that runs continuously, so a read returns a value
@@ -354,11 +365,18 @@ Control transfer
 
 ``CTRL`` reaches the core by a synchronized handshake. A transfer starts at
 a write to ``CTRL``, at the end of an APB reset and at the end of a core
-reset; a transfer requested while another runs follows it. ``CTRL_PENDING``
-is high from the request until the core has taken the value. A sector takes
-the core's value when its new-sector pass starts, so a sector that entered
-before the transfer completed keeps the old cap. Which sector is the first
-to get a value written in mid-sector is free within that window.
+reset, and a transfer requested while another runs follows it. While
+``rst_n`` is high, ``CTRL_PENDING`` reads 1 from the request until the core
+has taken the value. A sector takes the core's value when its new-sector
+pass starts, so a sector that entered before the transfer completed keeps
+the old cap. Which sector is the first to get a value written in mid-sector
+is free within that window.
+
+After a core reset the core takes only a transfer that the APB side began
+after the release. The first sector after the reset therefore uses the value
+that ``CTRL`` holds when ``rst_n`` is released, or a later one. No pass starts
+before that value has arrived. If ``pclk`` is stopped across the release, the
+core waits until it runs.
 
 Status
 ------
@@ -371,7 +389,8 @@ Status
      - Description
    * - ``sts_irq``
      - out
-     - Level interrupt, ``pclk`` domain, from a flop.
+     - Level interrupt, ``pclk`` domain, from a flop. It follows
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``pclk`` cycle later.
 
 Test
 ----
@@ -415,16 +434,18 @@ their work in flight at the same reset: a codeword that the decoder read
 before the reset must never be written back after it, because the block
 cannot tell it from a codeword read since, and an LLR stream of a pass
 started before the reset must not continue. A write stream that crosses
-the reset must end before the first decoder read after it. The core's counters return to 0, and so do
-the APB copies at their next refresh. The APB registers keep their values,
-and the core requests a control transfer. No pass starts until it has
-arrived, so the first sector after the reset uses the cap that ``CTRL``
-holds.
+the reset must end before the first decoder read after it. The core's
+counters return to 0. A refresh in flight across the reset carries the
+values from before it, and the APB copies show the zeros at the next
+refresh. The APB registers keep their values, and the core requests a
+control transfer. No pass starts until it has arrived, so the first sector
+after the reset uses the cap that ``CTRL`` holds at the release, or a later
+value.
 
 **APB reset alone** (``presetn``). The APB registers return to their reset
-values and ``sts_irq`` falls. The core keeps running on its current control
-values until the transfer that the end of the reset starts brings it the
-defaults. The core's counters are kept, and the APB copies show them again
+values, and ``sts_irq`` falls at the first ``pclk`` edge of the reset. The
+core keeps running on its current control values until the transfer that the
+end of the reset starts brings it the defaults. The core's counters are kept, and the APB copies show them again
 at their next refresh.
 
 **Test mode changes** (``scan_mode``). ``scan_mode`` may change only while
