@@ -8,6 +8,8 @@ import sys
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
 DATA_PIN = re.compile(r"\.D\(\s*([^()]*?)\s*\)")
+ENABLE_PIN = re.compile(r"\.ENA\(\s*([^()]*?)\s*\)")
+CLOCK_GATE = re.compile(r"^ICG")
 LOG_POINT = re.compile(r"Found difference for PO: (\S+) \(index (\d+)\)")
 LOG_COUNT = re.compile(r"points that differ, with registers paired by name or behaviour \((\d+)\)")
 CUT_PORT = "change_cut"
@@ -36,13 +38,15 @@ def read_netlist(path, top):
     return text, header.end()
 
 
+# Pin spans of the named registers and clock gates, with the pin to cut:
+# a register's D, a clock gate's enable
 def register_spans(text, names):
     wanted = set(names)
     spans = {}
     for match in INSTANCE.finditer(text):
         name = match.group(2).strip().lstrip("\\")
         if name in wanted:
-            spans[name] = match.span(3)
+            spans[name] = (match.span(3), ENABLE_PIN if CLOCK_GATE.match(match.group(1)) else DATA_PIN)
     missing = [name for name in names if name not in spans]
     if missing:
         fail(f"no register {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
@@ -54,13 +58,14 @@ def rewire(text, spans, nets):
     old = {}
     pieces = []
     last = 0
-    for name in sorted(spans, key=lambda name: spans[name][0]):
-        start, end = spans[name]
-        pin = DATA_PIN.search(text, start, end)
+    for name in sorted(spans, key=lambda name: spans[name][0][0]):
+        (start, end), pattern = spans[name]
+        pin = pattern.search(text, start, end)
+        label = "ENA" if pattern is ENABLE_PIN else "D"
         if not pin:
-            fail(f"register {name} has no D pin")
+            fail(f"register {name} has no {label} pin")
         old[name] = pin.group(1)
-        pieces += [text[last:pin.start()], f".D({nets[name]})"]
+        pieces += [text[last:pin.start()], f".{label}({nets[name]})"]
         last = pin.end()
     pieces.append(text[last:])
     return "".join(pieces), old
@@ -85,7 +90,8 @@ def cut(arguments):
 
     with open(arguments.output, "w") as target:
         target.write(text)
-    print(f"change_proof: {arguments.output} with the D pins of {len(points)} registers on input {CUT_PORT}")
+    print(f"change_proof: {arguments.output} with the D or enable pins of {len(points)} registers and clock gates "
+          f"on input {CUT_PORT}")
 
 
 def invert(arguments):
@@ -154,11 +160,15 @@ def show(kind, points, limit=40):
 
 
 def register_of(point):
-    return point[:-len(":data")] if point.endswith(":data") else point
+    for suffix in (":data", ":input"):
+        if point.endswith(suffix):
+            return point[:-len(suffix)]
+    return point
 
 
 def differences(arguments):
     named = read_points(arguments.points)
+    confirmed = read_points(arguments.confirmed)
     report, comparison = read_report(arguments.report, arguments.exit_code)
     listed, counted = read_log_points(arguments.log)
 
@@ -168,7 +178,9 @@ def differences(arguments):
     for entry in comparison["differences"]:
         if entry["golden"] != entry["candidate"]:
             fail(f"difference pairs {entry['golden']} with {entry['candidate']}")
-    found = report.get("diagnosis", {}).get("failing_found", 0 if arguments.exit_code == 0 else None)
+    found = report.get("diagnosis", {}).get("failing_found", comparison.get("differences_found"))
+    if arguments.exit_code == 0:
+        found = 0
     if found is None or found != len(listed) or (counted is not None and counted != len(listed)):
         fail(f"the log lists {len(listed)} points that differ, and eqcheck counted {found}")
     if not set(reported) <= set(listed):
@@ -180,13 +192,24 @@ def differences(arguments):
 
     differing = {register_of(point) for point in listed}
     outside = sorted(differing - set(named))
-    equal = sorted(set(named) - differing)
-    print(f"change_proof: {len(differing)} registers and points differ, {len(named)} are named")
     show("differs outside the change", outside)
-    show("named but equal", equal)
-    if outside or equal:
-        fail(f"{len(outside)} points differ outside the change, {len(equal)} named registers are equal")
-    print("change_proof: the points that differ are exactly the named registers")
+    if outside:
+        fail(f"{len(outside)} points differ outside the change")
+
+    # A run lists only the points near the differences that it finds first,
+    # so the registers that it shows to differ are cut in the next run
+    new = sorted(differing - set(confirmed))
+    if set(confirmed) & differing:
+        fail(f"{sorted(set(confirmed) & differing)[0]} differs although its input is cut")
+    with open(arguments.confirmed, "a") as target:
+        target.write("".join(f"{name}\n" for name in new))
+    left = sorted(set(named) - set(confirmed) - differing)
+    print(f"change_proof: {len(new)} named registers newly differ, {len(named) - len(left)} of {len(named)} in all")
+    if not left:
+        print("change_proof: the points that differ are exactly the named registers")
+    elif not new:
+        show("named but equal", left)
+        fail(f"{len(left)} named registers are equal")
 
 
 def rest(arguments):
@@ -204,7 +227,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("cut", help="put the D pins of the listed registers on a new input")
+    command = commands.add_parser("cut", help="put the D pins of the listed registers, and the enables of the listed "
+                                              "clock gates, on a new input")
     command.add_argument("netlist")
     command.add_argument("output")
     command.add_argument("--points", required=True)
@@ -224,6 +248,8 @@ def main():
     command.add_argument("--log", required=True)
     command.add_argument("--exit-code", type=int, required=True)
     command.add_argument("--points", required=True)
+    command.add_argument("--confirmed", required=True,
+                         help="named registers shown to differ so far, cut in this run; the new ones are added")
     command.set_defaults(run=differences)
 
     command = commands.add_parser("rest", help="require the run with the change cut to pass")
