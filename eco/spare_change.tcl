@@ -346,6 +346,260 @@ for { set nibble 0 } { $nibble < 64 } { incr nibble } {
 puts [format "eco: %d spares of %d kits clamp 64 nibbles, every spare within %.1f um of its loads" \
   [llength $used_spares] [dict size $used_kits] $farthest_load]
 
+# Handshakes of the APB registers
+# Each domain's reset leaves the other half of a handshake running, so the
+# receivers' acknowledges and request synchronizers take 1 in reset, the
+# core's acknowledge synchronizer of the counters loses its reset, and the
+# core keeps the counters' request and snapshot through its reset. Every
+# register's new input is made from nets that the base already carries.
+proc reset_tree { block root_name } {
+  set root [$block findInst $root_name]
+  if { $root eq "NULL" } {
+    error "eco: no reset synchronizer $root_name"
+  }
+  return [fanout_tree [[$root findITerm Y] getNet]]
+}
+
+# Nets that buffers and inverters fan a net out to, with their polarity
+proc fanout_tree { root } {
+  set tree {}
+  set queue [list [list $root 1]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry net polarity
+    lappend tree $entry
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [regexp {^(BUF|HB|INV)} $master] } {
+        set invert [regexp {^INV} $master]
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [list [$output getNet] [expr { $invert ? !$polarity : $polarity }]]
+          }
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# The net of the tree with the given polarity whose driver is nearest a pin
+proc nearest_reset { tree polarity iterm } {
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance 1e12
+  foreach entry $tree {
+    lassign $entry net sense
+    if { $sense != $polarity } {
+      continue
+    }
+    lassign [pin_location [driver_of $net]] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if { $best eq "" } {
+    error "eco: no reset net of polarity $polarity near [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
+proc in_tree { tree net } {
+  foreach entry $tree {
+    if { [lindex $entry 0] eq $net } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc flop { block name } {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco: no register $name"
+  }
+  return $inst
+}
+
+# Take the free spare of one of the kinds nearest a pin
+proc take_spare { kinds iterm } {
+  global kits used_kits used_spares
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance 1e12
+  dict for {kit members} $kits {
+    foreach member $members {
+      lassign $member kind inst
+      if { $kind ni $kinds } {
+        continue
+      }
+      lassign [pin_location [$inst findITerm VDD]] spare_x spare_y
+      set distance [expr { abs($spare_x - $x) + abs($spare_y - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best [list $kit $kind $inst]
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "eco: no spare of $kinds left for [[$iterm getInst] getName]"
+  }
+  lassign $best kit kind inst
+  set members [dict get $kits $kit]
+  dict set kits $kit [lreplace $members [lsearch -index 1 $members $inst] [lsearch -index 1 $members $inst]]
+  dict lappend used_kits $kit $inst
+  lappend used_spares $inst
+  return [list $kind $inst [expr { $best_distance / 1000.0 }]]
+}
+
+# Wire a spare: pins to nets, its output to a new net that replaces the
+# net of each load pin
+proc wire_spare { spare pins loads name } {
+  global block changed_nets farthest_load
+  lassign $spare kind inst distance
+  $inst setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    lappend changed_nets $tie $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set output [odb::dbNet_create $block [escaped $name]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $output
+    }
+  }
+  lappend changed_nets $output
+  foreach load $loads {
+    lappend changed_nets [$load getNet]
+    $load disconnect
+    $load connect $output
+  }
+  set farthest_load [expr { max($farthest_load, $distance) }]
+  puts [format "eco: %s from %s (%s), %.1f um away" $name [$inst getName] $kind $distance]
+}
+
+set core_reset [reset_tree $block u_core_reset_sync.u_bypass]
+set apb_reset [reset_tree $block u_apb_reset_sync.u_bypass]
+
+# Reset value 1: the input is the old one, or the reset
+set set_registers {
+  u_apb_regs.u_control_request_sync.first_stage$_SDFF_PP0_  core
+  u_apb_regs.u_control_request_sync.second_stage$_SDFF_PP0_ core
+  u_apb_regs.control_ack$_SDFF_PP0_                         core
+  u_apb_regs.u_control_ack_sync.first_stage$_SDFF_PP0_      apb
+  u_apb_regs.u_control_ack_sync.second_stage$_SDFF_PP0_     apb
+  u_apb_regs.u_counter_request_sync.first_stage$_SDFF_PP0_  apb
+  u_apb_regs.u_counter_request_sync.second_stage$_SDFF_PP0_ apb
+  u_apb_regs.counter_ack$_SDFF_PP0_                         apb
+}
+foreach {name domain} $set_registers {
+  set d_pin [[flop $block $name] findITerm D]
+  set tree [expr { $domain eq "core" ? $core_reset : $apb_reset }]
+  set in_reset [nearest_reset $tree 0 $d_pin]
+  set old [$d_pin getNet]
+  set spare [take_spare {or2 ao21} $d_pin]
+  if { [lindex $spare 0] eq "or2" } {
+    set pins [list A $old B $in_reset]
+  } else {
+    set pins [list A1 $old A2 $old B $in_reset]
+  }
+  regsub {\$.*$} $name {} signal
+  wire_spare $spare $pins [list $d_pin] "${signal}_reset_high"
+}
+
+# No reset: the first stage takes the input of its AND with the reset, the
+# second the inverse of the first stage's inverted output
+foreach stage {first second} {
+  set d_pin [[flop $block "u_apb_regs.u_counter_ack_sync.${stage}_stage\$_SDFF_PP0_"] findITerm D]
+  set gate [[driver_of [$d_pin getNet]] getInst]
+  set master [[$gate getMaster] getName]
+  set data {}
+  set reset_inputs 0
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] } {
+      if { [in_tree $core_reset [$iterm getNet]] } {
+        incr reset_inputs
+      } else {
+        lappend data [$iterm getNet]
+      }
+    }
+  }
+  if { $reset_inputs != 1 || [llength $data] != 1 } {
+    error "eco: the $stage stage of u_counter_ack_sync is not loaded through a gate with the reset ($master)"
+  }
+  if { [regexp {^AND2} $master] } {
+    lappend changed_nets [$d_pin getNet] [lindex $data 0]
+    $d_pin disconnect
+    $d_pin connect [lindex $data 0]
+    puts "eco: u_counter_ack_sync's $stage stage loads [[lindex $data 0] getName] without the reset"
+  } elseif { [regexp {^NOR2} $master] } {
+    wire_spare [take_spare {inv} $d_pin] [list A [lindex $data 0]] [list $d_pin] "u_apb_regs.u_counter_ack_sync.${stage}_stage_free"
+  } else {
+    error "eco: the $stage stage of u_counter_ack_sync is loaded through $master"
+  }
+}
+
+# Counters' request: !ack & (reset_n | request), that is
+# AOI21 (in reset, request low; ack)
+set request [flop $block {u_apb_regs.counter_request$_SDFFE_PP0P_}]
+set d_pin [$request findITerm D]
+set request_low [[$request findITerm QN] getNet]
+set ack_core [[[$block findInst u_apb_regs.u_counter_ack_sync.u_bypass] findITerm Y] getNet]
+wire_spare [take_spare {aoi21} $d_pin] \
+  [list A1 [nearest_reset $core_reset 0 $d_pin] A2 $request_low B $ack_core] [list $d_pin] \
+  u_apb_regs.counter_request_next
+
+# Snapshot load, held in a core reset: the old enable and the reset, on
+# the clock gate and on every copy that the tree builder made of it
+set enable_pin [[$block findInst u_apb_regs.u_snapshot.g_plain.u_gate.u_icg] findITerm ENA]
+set enable [$enable_pin getNet]
+set gate_pins {}
+foreach iterm [$enable getITerms] {
+  if { [$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]
+       && [[$iterm getMTerm] getName] eq "ENA" } {
+    lappend gate_pins $iterm
+  }
+}
+puts "eco: the snapshot's load drives [llength $gate_pins] clock gates"
+wire_spare [take_spare {and2} $enable_pin] \
+  [list A $enable B [nearest_reset $core_reset 1 $enable_pin]] $gate_pins u_apb_regs.snapshot_load_held
+
+# CTRL_PENDING reads the request wanted in every state: its AND-OR term
+# of the wanted flag with state[1] low takes the flag on both inputs
+set wanted [logic_net [[[$block findInst u_apb_regs.u_control_wanted_sync.u_bypass] findITerm Y] getNet]]
+set state_high [[[flop $block {u_apb_regs.transfer_state[1]$_SDFFE_PP0P_}] findITerm QN] getNet]
+set copies [list $wanted]
+foreach entry [fanout_tree $wanted] {
+  lassign $entry net polarity
+  if { $polarity == 1 } {
+    lappend copies $net
+  }
+}
+set term ""
+foreach iterm [concat {*}[lmap net [lsort -unique $copies] { $net getITerms }]] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [regexp {^AO221} [[$inst getMaster] getName]] && [$iterm getMTerm] ne "NULL"
+       && [[$iterm getMTerm] getName] eq "B2" && [logic_net [[$inst findITerm B1] getNet]] eq $state_high } {
+    set term [$inst findITerm B1]
+  }
+}
+if { $term eq "" } {
+  error "eco: no AND-OR term of the wanted flag and state\[1\] in CTRL_PENDING"
+}
+lappend changed_nets [$term getNet] $wanted
+$term disconnect
+$term connect $wanted
+puts "eco: CTRL_PENDING takes the wanted flag at [[$term getInst] getName]"
+
 # Route the changed nets again, and extract the layout as sign-off does, from
 # a DEF in a session of its own, at both corners
 set rerouted [dict create]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Registers of the decoder port whose next state revision B changes."""
+"""Registers whose next state revision B changes."""
 
 import argparse
 import sys
@@ -10,7 +10,26 @@ FIFO_DEPTH = 5
 # 16 tag bits of the output register
 ENTRY_OFFSET = 23
 OUTPUT_OFFSET = 16
-HEADER = "# Registers whose next state revision B changes: bit 0 of each lane nibble"
+# Handshake registers of the APB registers whose reset behaviour changes,
+# the read data bit of STATUS.CTRL_PENDING, and the snapshot's clock gate,
+# whose enable the core reset now holds low
+HANDSHAKE = [
+    "u_apb_regs.u_control_request_sync.first_stage$_SDFF_PP0_",
+    "u_apb_regs.u_control_request_sync.second_stage$_SDFF_PP0_",
+    "u_apb_regs.u_control_ack_sync.first_stage$_SDFF_PP0_",
+    "u_apb_regs.u_control_ack_sync.second_stage$_SDFF_PP0_",
+    "u_apb_regs.u_counter_request_sync.first_stage$_SDFF_PP0_",
+    "u_apb_regs.u_counter_request_sync.second_stage$_SDFF_PP0_",
+    "u_apb_regs.u_counter_ack_sync.first_stage$_SDFF_PP0_",
+    "u_apb_regs.u_counter_ack_sync.second_stage$_SDFF_PP0_",
+    "u_apb_regs.control_ack$_SDFF_PP0_",
+    "u_apb_regs.counter_ack$_SDFF_PP0_",
+    "u_apb_regs.counter_request$_SDFFE_PP0P_",
+    "u_apb_regs.u_read_data.q[0]$_SDFF_PP0_",
+    "u_apb_regs.u_snapshot.g_plain.u_gate.u_icg",
+]
+HEADER = ("# Registers whose next state revision B changes: bit 0 of each lane nibble,\n"
+          "# the handshake registers, CTRL_PENDING's read data bit and the snapshot's clock gate")
 
 
 def change_points():
@@ -20,7 +39,7 @@ def change_points():
         for entry in range(FIFO_DEPTH):
             points.append(f"u_dec_port.g_fifo[{entry}].u_entry.q[{ENTRY_OFFSET + bit}]$_DFF_P_")
         points.append(f"u_dec_port.u_output.q[{OUTPUT_OFFSET + bit}]$_DFF_P_")
-    return points
+    return points + HANDSHAKE
 
 
 def main():

@@ -1,4 +1,5 @@
-# Registers whose next state revision B changes: bit 0 of each lane nibble
+# Registers whose next state revision B changes: bit 0 of each lane nibble,
+# the handshake registers, CTRL_PENDING's read data bit and the snapshot's clock gate
 u_dec_port.g_fifo[0].u_entry.q[23]$_DFF_P_
 u_dec_port.g_fifo[1].u_entry.q[23]$_DFF_P_
 u_dec_port.g_fifo[2].u_entry.q[23]$_DFF_P_
@@ -383,3 +384,16 @@ u_dec_port.g_fifo[2].u_entry.q[275]$_DFF_P_
 u_dec_port.g_fifo[3].u_entry.q[275]$_DFF_P_
 u_dec_port.g_fifo[4].u_entry.q[275]$_DFF_P_
 u_dec_port.u_output.q[268]$_DFF_P_
+u_apb_regs.u_control_request_sync.first_stage$_SDFF_PP0_
+u_apb_regs.u_control_request_sync.second_stage$_SDFF_PP0_
+u_apb_regs.u_control_ack_sync.first_stage$_SDFF_PP0_
+u_apb_regs.u_control_ack_sync.second_stage$_SDFF_PP0_
+u_apb_regs.u_counter_request_sync.first_stage$_SDFF_PP0_
+u_apb_regs.u_counter_request_sync.second_stage$_SDFF_PP0_
+u_apb_regs.u_counter_ack_sync.first_stage$_SDFF_PP0_
+u_apb_regs.u_counter_ack_sync.second_stage$_SDFF_PP0_
+u_apb_regs.control_ack$_SDFF_PP0_
+u_apb_regs.counter_ack$_SDFF_PP0_
+u_apb_regs.counter_request$_SDFFE_PP0P_
+u_apb_regs.u_read_data.q[0]$_SDFF_PP0_
+u_apb_regs.u_snapshot.g_plain.u_gate.u_icg
