@@ -71,11 +71,20 @@ change-reading: $(CHANGE_READING_FROM)/ilb.gds
 	grep '^change_reading: .* spare kits' $(CHANGE_READING_DIR)/slack_943.3.log; \
 	exit $$status
 
-# Equivalence of revision B's routed netlist with revision B's RTL
+# Equivalence of revision B's routed netlist with revision B's RTL, in two
+# proofs: the synthesized netlist against the RTL, and the routed netlist
+# against the synthesized one. The routed netlist keeps base S's structure,
+# synthesized from revision A, where revision B's own synthesis recodes the
+# handshake registers, and a single proof with that synthesis's hints found
+# no relation between the registers within its hour.
 .PHONY: equiv-b frozen-layout-b
 equiv-b: $(CHANGE_DIR)/ilb.gds $(REV_B_SYN_DIR)/ilb.v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(CHANGE_DIR)/ilb.v EQUIV_DIR=build/equiv_b \
+	@echo "equiv-b: revision B's synthesized netlist against its RTL"
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(REV_B_SYN_DIR)/ilb.v EQUIV_DIR=build/equiv_b_synth \
 	  EQCHECK_SYNTH=$(REV_B_SYN_DIR)/ilb.v EQCHECK_RTL="$(REV_B_RTL)"
+	@echo "equiv-b: revision B's routed netlist against its synthesized netlist"
+	$(MAKE) --no-print-directory equiv-base EQUIV_NETLIST=$(CHANGE_DIR)/ilb.v EQUIV_BASE=$(REV_B_SYN_DIR)/ilb.v \
+	  EQUIV_DIR=build/equiv_b EQCHECK_RTL="$(REV_B_RTL)"
 
 # Supply grid below M8 and macros of revision B against release 1.3's base
 frozen-layout-b: $(CHANGE_DIR)/ilb.gds
