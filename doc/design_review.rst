@@ -166,12 +166,20 @@ from ``make model``.
        the wrong iteration cap.
      - minor
      - The end of every core reset requests a control transfer, and no pass
-       starts until it has arrived.
+       starts until it has arrived. That fix alone let the core take a
+       transfer raised before the release, with the value of that moment,
+       so revision B from release 1.6 keeps both halves of the handshake in
+       step across the reset (:doc:`spec`, "Handshake repair"). Revision A
+       keeps the first fix only.
      - ``test=core_reset``, ``model/murphi/slot_protocol.m`` (both pass;
        without the transfer the model shows the wrong cap); the synchronizer
        check of ``make bench`` and ``make bench-sim``, which fails when the
        bypass of the synchronizers that carry the transfer's request and
-       acknowledge is on in functional mode (``make bench-cases``)
+       acknowledge is on in functional mode (``make bench-cases``); in
+       revision B's bench ``test=ctrl_power_up``, ``test=ctrl_core_reset``,
+       ``test=ctrl_pclk_stopped`` and ``test=snapshot_reset`` (``make
+       bench-b``, all pass, and all fail on the handshakes before the repair,
+       ``make bench-b-reset-cases``)
 
 Revision B
 ----------

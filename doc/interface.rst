@@ -209,7 +209,7 @@ previous decode.
      - -8 to +7
      - -8 (``4'b1000``)
    * - B
-     - 1.4 and 1.5
+     - 1.4 to 1.6
      - -7 to +7
      - -7 (``4'b1001``)
 
@@ -219,9 +219,12 @@ first decode), -8 with +1, -1 with +7 and -5 with +3 read -8 in revision A
 and -7 in revision B, and +7 with ``ext`` -8 reads +7 in both. In functional
 mode revision B never puts ``4'b1000`` on ``dec_rd_data``, so a decoder that takes its messages as
 sign and magnitude with three magnitude bits can read every nibble. Nothing
-else differs between the revisions: the detector port, the extrinsics that the
-decoder writes and that return to the detector, the bank contents, the cycle
-on which every port moves, and the APB registers. Each revision exists at the
+else differs between the revisions in normal operation: the detector port,
+the extrinsics that the decoder writes and that return to the detector, the
+bank contents, the cycle on which every port moves, and the APB registers.
+Revision B from release 1.6 also keeps the control transfer and the counter
+refresh in step across a reset of one domain alone (see Control transfer and
+Resets), which revision A and revision B's earlier releases do not. Each revision exists at the
 three clocks of :doc:`spec` (base, raised revision and fast grade).
 
 Codewords are read in the order in which they became ready, and codewords
@@ -376,7 +379,9 @@ After a core reset the core takes only a transfer that the APB side began
 after the release. The first sector after the reset therefore uses the value
 that ``CTRL`` holds when ``rst_n`` is released, or a later one. No pass starts
 before that value has arrived. If ``pclk`` is stopped across the release, the
-core waits until it runs.
+core waits until it runs. Revision A, and revision B in releases 1.4 and 1.5,
+can take a transfer that the APB side raised before the release, with the
+value that ``CTRL`` held then.
 
 Status
 ------

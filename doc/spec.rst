@@ -405,15 +405,20 @@ resets are asserted (see :doc:`interface`, Resets).
 
 ``CTRL`` reaches the core by a request and acknowledge handshake through
 ``ilb_sync``. The APB side holds the value in a register that does not change
-while a transfer runs, toggles the request, and waits for the core's
-acknowledge. A transfer starts at a write to ``CTRL``, at the end of an APB
+while a transfer runs, raises the request, and waits for the core's
+acknowledge before it lowers the request again. A transfer starts at a write to ``CTRL``, at the end of an APB
 reset, so that the core takes the defaults (R11), and at the end of a core
-reset. In the last case the core asks the APB side for a transfer and takes
-only one that the APB side began after the release. No pass starts until it
-has arrived, even with ``pclk`` stopped across the release, so that the core
-never runs on a value older than the one that ``CTRL`` holds at the release
-(S3). The core samples its copy when a sector enters.
-Counters cross back by a handshake that refreshes continuously.
+reset. In the last case the core asks the APB side for a transfer, and in
+revision B it takes only one that the APB side began after the release. No
+pass starts until it has arrived, even with ``pclk`` stopped across the
+release, so that the core never runs on a value older than the one that
+``CTRL`` holds at the release (S3). The core samples its copy when a sector
+enters. Counters cross back by a handshake that refreshes continuously, and
+in revision B the snapshot holds while the APB side may capture it, across a
+reset of either domain. Revision A, base S's function, clears its half of
+each handshake in its own domain's reset, and can take a transfer raised
+before the release or load the snapshot under a capture (section "Revision
+B").
 
 Array indices
 -------------
@@ -1205,19 +1210,72 @@ Revision B
 ----------
 
 Revision B clamps the decoder's read data to -7 to +7 instead of -8 to +7
-(:doc:`interface`, section "Decoder interface"). From release 1.5 it is made
-as a metal-only change on the spare cells of base S, the base with spares
-(section "Spare cells"); release 1.4 made it with new cells on release 1.3's
-routed base. It ships at the three clocks: the base at 943.3 ps, the raised
-revision at 909.0 ps and the fast grade at 800.0 ps. In each nibble, bit 0
-becomes ``b0 | (b3 & ~b2 & ~b1)``, so ``4'b1000`` reads ``4'b1001`` and
-every other value passes unchanged.
+(:doc:`interface`, section "Decoder interface"). From release 1.6 it also
+keeps both halves of the control transfer and of the counter refresh in step
+across a reset of one domain alone (section "Handshake repair" below). From
+release 1.5 it is made as a metal-only change on the spare cells of base S,
+the base with spares (section "Spare cells"); release 1.4 made it with new
+cells on release 1.3's routed base. It ships at the three clocks: the base at
+943.3 ps, the raised revision at 909.0 ps and the fast grade at 800.0 ps. In
+each nibble, bit 0 becomes ``b0 | (b3 & ~b2 & ~b1)``, so ``4'b1000`` reads
+``4'b1001`` and every other value passes unchanged.
 
 Revision B's RTL, testbench and reference model are those of release 1.3
 with the patches in ``eco/revision_b/`` applied to a copy in the build
 (``make rev-b``). ``rtl/``, ``tb/`` and ``model/`` stay revision A, so make
 still rebuilds release 1.3's synthesized netlist and floorplan byte for
 byte, and base S is built from them.
+
+Handshake repair
+~~~~~~~~~~~~~~~~
+
+In revision A each domain's reset clears that domain's half of both
+four-phase handshakes while the other half runs on. After a core reset
+alone the core could take a control transfer that the APB side had raised
+before the release, with the ``CTRL`` value of that moment, and start the
+first sector on that cap, also with ``pclk`` stopped. The same reset loaded
+the counter snapshot on every core edge while the APB side could still
+capture it. Revision B keeps each half in step with the other one through
+its own reset:
+
+- A receiver in reset holds its acknowledge high, and its synchronizer of
+  the request reads high. After the release it lowers the acknowledge only
+  once it has sampled the request low, so it takes only a request raised
+  after that sample. This covers the core's half of the control transfer and
+  the APB side's half of the counter refresh.
+- The APB side's synchronizer of the core's control acknowledge reads high
+  in reset, so after an APB reset a transfer starts only once the core has
+  dropped the acknowledge of the last one.
+- The core keeps the counters' request and snapshot through its reset. In
+  reset it lowers the request only on the acknowledge and raises none, and
+  its synchronizer of the APB side's acknowledge has no reset.
+- ``STATUS.CTRL_PENDING`` reads the core's wanted flag in every transfer
+  state, so that it stays 1 while a transfer that the core's reset drained
+  is released.
+
+.. list-table:: Registers whose next state the repair changes
+   :header-rows: 1
+
+   * - Register
+     - Revision A
+     - Revision B
+   * - ``u_control_request_sync``, ``u_control_ack_sync``,
+       ``u_counter_request_sync`` (both stages), ``control_ack``,
+       ``counter_ack``
+     - 0 in reset
+     - 1 in reset
+   * - ``u_counter_ack_sync`` (both stages)
+     - 0 in reset
+     - no reset
+   * - ``counter_request``
+     - 0 in reset
+     - falls on the acknowledge in reset, never rises there
+   * - ``u_snapshot`` clock gate
+     - enabled by the handshake alone
+     - also held off in reset
+   * - ``u_read_data`` bit 0 (``STATUS``)
+     - wanted flag counted in state idle
+     - wanted flag counted in every state
 
 Place of the change
 ~~~~~~~~~~~~~~~~~~~
@@ -1291,6 +1349,18 @@ constraints, and then does the following.
 #. A driver whose edge at SS passes 250 ps (the library's limit is 320 ps)
    drives the nearest free spare buffer within 20 um instead of its loads,
    and its nets are routed again, in up to three passes.
+#. For the handshake repair it builds each new register input from nets that
+   the base already carries and spares near the APB registers. The reset
+   nets are found by tracing each reset synchronizer's output through
+   buffers and inverters, and the nearest one of the needed polarity is
+   used. A register that now takes 1 in reset gets an OR2 (or an AO21) of
+   its old input and the inverted reset. The first stage of the core's
+   acknowledge synchronizer moves onto its input, and its second stage gets
+   an inverter of the first stage's inverted output. The counters' request
+   takes an AOI21, and the snapshot's clock gate and the two copies that the
+   tree builder made of it an AND2 of the old enable with the reset.
+   ``CTRL_PENDING``'s AND-OR term of the wanted flag with state bit 1 low
+   takes the wanted flag on both inputs, which needs no spare.
 #. It checks setup and hold on the decoder port's lane endpoints against
    margins of 10 ps and 2 ps, and fails if any cell was added, removed,
    resized or moved. It places no fill, so the fill and decaps stay as in
@@ -1313,11 +1383,18 @@ Proofs
 
 Sign-off's ``equiv`` proves revision B's final netlist equal to revision B's
 synthesized RTL, and its ``rtl`` check compares it with revision B's Verilog.
-``make change-proof`` compares base S's routed netlist with revision B's and
-passes only if they differ at exactly the 384 registers whose next state the
-change names (bit 23+4n of the five FIFO entries and bit 16+4n of the output
-register, for n from 0 to 63) and nowhere else. ``make change-proof-case``
-sees it fail on a netlist with one more register changed.
+``make equiv-b`` proves the synthesized netlist equal to the RTL, and the
+routed netlist equal to the synthesized one. ``make change-proof`` compares
+base S's routed netlist with revision B's and passes only if they differ at
+exactly the 397 registers and clock gate whose next state the change names
+(``eco/revision_b/change_points.txt``, written by ``change_points.py``): bit
+23+4n of the five FIFO entries and bit 16+4n of the output register, for n
+from 0 to 63, the 11 handshake registers, bit 0 of the APB read data
+register and the snapshot's clock gate. The equivalence checker lists only
+the points near the first differences that it finds, so the proof runs in
+rounds, each with the registers already shown to differ cut, until every
+named one has differed. ``make change-proof-case`` sees it fail on a netlist
+with one more register changed and on a list with one register too many.
 
 Revisions on revision B
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -138,11 +138,16 @@ Command                    What it does
                            ``build/rev_b/``
 ``make synth-b``           synthesis of revision B's RTL
 ``make model-b``           the patched reference model's tests
-``make bench-b``           revision B's bench, its sign-off runs and
-                           ``test=saturation``, in Verilator
+``make bench-b``           revision B's bench, its sign-off runs,
+                           ``test=saturation`` and the four reset runs
+                           (``ctrl_power_up``, ``ctrl_core_reset``,
+                           ``ctrl_pclk_stopped``, ``snapshot_reset``), in
+                           Verilator
 ``make bench-b-cases``     revision B's bench on revision A's RTL and revision
                            A's bench on revision B's, each of which must fail
-                           at the clamp
+                           at the clamp; ``make bench-b-reset-cases`` runs the
+                           four reset runs on revision B's handshakes before
+                           their repair, each of which must fail
 ``make mutants-b``         twelve mutants of the clamp, each of which the
                            bench must catch
 ``make signoff-ci-b``      sign-off's design and bench groups on revision B
@@ -156,12 +161,14 @@ Command                    What it does
 ``make spare-reading``     distance from the logic to each spare type, and the
                            nets and layers that the change moved, failing on
                            any cell changed (``make spare-reading-selftest``)
-``make equiv-b``           equivalence of revision B's routed netlist with
-                           revision B's RTL
+``make equiv-b``           equivalence of revision B's synthesized netlist
+                           with its RTL, and of its routed netlist with the
+                           synthesized one
 ``make change-proof``      base S's and revision B's routed netlists
-                           differ at exactly the 384 registers that the change
-                           names (``make change-proof-case``: one more bit
-                           changed is refused)
+                           differ at exactly the 397 registers and clock gate
+                           that the change names (``make change-proof-case``:
+                           one more bit changed, and one register too many
+                           named, are refused)
 ``make frozen-layout-b``   revision B's supply shapes below M8, macros and die
                            area against base S's DEF
 =========================  ===================================================
