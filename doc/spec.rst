@@ -1376,7 +1376,9 @@ names the layers whose shapes changed.
 
 Release 1.4's change (``eco/change.tcl``, ``make eco-b
 CHANGE_SCRIPT=eco/change.tcl``) placed an AO31 cell and an AOI31 twin for
-each nibble and sized up 183 lane drivers, which needs new base layers.
+each nibble and sized up 183 lane drivers, which needs new base layers. It
+makes the clamp alone, so it matches revision B's RTL only at commit 2f2ab36
+(release 1.5) and earlier, and the build does not run it.
 
 Proofs
 ~~~~~~

@@ -155,9 +155,11 @@ Command                    What it does
                            three clocks, and the spare kits within 30 um of
                            each place (``CHANGE_READING_FROM=build/eco_b``:
                            on revision B)
-``make eco-b``             the metal-only change on base S's spares
+``make eco-b``             the metal-only change on base S's spares, the
+                           clamp and the handshake repair
                            (``CHANGE_SCRIPT=eco/change.tcl``: release 1.4's
-                           change with new cells)
+                           clamp with new cells, for revision B's RTL at
+                           commit 2f2ab36 and earlier)
 ``make spare-reading``     distance from the logic to each spare type, and the
                            nets and layers that the change moved, failing on
                            any cell changed (``make spare-reading-selftest``)
