@@ -1,6 +1,139 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of the interleave buffer is commit abc8249. Its layouts and
+every sign-off figure come from one ``make signoff SIGNOFF_FLAGS=--record``
+run in a clean checkout of commit abc8249, with an empty ``build/`` and an
+empty ``HOME``. The hand-off views, the spare reading and the layout picture
+ran on the development build, whose layouts are the deciding run's byte for
+byte. The commits after abc8249 add documents, run records and the picture.
+None of them changes the RTL, the patches, the constraints or the flow that
+builds the layouts.
+
+What changed
+~~~~~~~~~~~~
+
+- Revision B keeps both halves of the control transfer and of the counter
+  refresh in step across a reset of one domain alone (:doc:`spec`, section
+  "Handshake repair"). In release 1.5 the core took a control transfer that
+  the APB side had raised before the core's reset ended, so the first sector
+  after a core reset could run on the default or an old iteration cap, also
+  with ``pclk`` stopped, and the core's reset loaded the counter snapshot
+  while the APB side could capture it. Only revision B's RTL patch changes.
+  ``rtl/`` and base S stay as in release 1.5, so revision A keeps the fault.
+- The repair is part of revision B's metal-only change on base S. Base S is
+  release 1.5's byte for byte, and the change now connects 199 spares of 38
+  kits, 11 of them for the handshakes, with no cell added, removed, resized
+  or moved. Its shapes still differ from base S's on M1 to M7 and V1 to V6
+  alone.
+- Revision B's bench gains four reset runs (``ctrl_power_up``,
+  ``ctrl_core_reset``, ``ctrl_pclk_stopped``, ``snapshot_reset``) in ``make
+  bench-b``, and ``make bench-b-reset-cases`` sees each fail on the
+  handshakes before the repair. The bench's checks of reset values and
+  synchronizer outputs follow revision B's handshakes in a patch of their
+  own.
+- ``make change-proof`` names 397 registers and one clock gate, and runs its
+  first comparison in rounds, because the equivalence checker lists only
+  some of the differences in one run. ``make equiv-b`` proves revision B
+  through its synthesized netlist, in two proofs.
+- The documents correct the claim that one write stream never waits at
+  ``WQ_DEPTH`` 1, and close gaps of the interface and the integration notes:
+  ``dec_wr_ready``, the order of LLR and extrinsic beats, the slot that a
+  new-sector pass may pass over, the counting of errors, the APB wait states
+  after ``presetn``, unlisted register bits, ``sts_irq``, the clocks and
+  resets before each clock has run, and the capture rules of scan.
+- The run record "Handshake repair of revision B on the spares of base S"
+  holds the fault, the repair and its trials, and "Sign-off of release 1.6"
+  the deciding run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Revision B on base S in release 1.5 and in release 1.6, from the deciding
+runs of the releases (slack at SS in ps; hold over both modes; power and IR
+drop at TT on the workload, estimates since the SRAM has a typical view
+only). Base S with function A reads as in release 1.5 in every figure.
+
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                              1.5 base    1.6 base    1.5 raised  1.6 raised  1.5 fast    1.6 fast
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+Spares used                         188         199         188         199         188         199
+Nets routed again (``frozen``)      927         924         927         924         335         416
+Cells touched by the rounds         none        none        0           0           55          61
+Wire length (mm)                    910.9       911.2       910.9       911.2       911.0       911.3
+Setup SS / TT / FF                  +52.7 /     +50.0 /     +18.4 /     +15.7 /     +5.1 /      +4.7 /
+                                    +218.6 /    +218.3 /    +199.7 /    +199.5 /    +139.4 /    +139.4 /
+                                    +277.6      +276.9      +258.7      +258.0      +199.0      +197.9
+Hold SS / TT / FF                   +19.5 /     +18.9 /     +19.5 /     +18.9 /     +19.5 /     +18.9 /
+                                    +8.3 /      +7.9 /      +8.3 /      +7.9 /      +8.3 /      +7.9 /
+                                    +4.9        +4.9        +4.9        +4.9        +4.9        +4.9
+Static IR drop at TT                1.05%       1.05%       1.07%       1.07%       1.14%       1.14%
+Sign-off's power                    115.7 mW    115.8 mW    118.0 mW    118.0 mW    126.3 mW    126.5 mW
+DRC stock markers, default draw     100,707     100,716     as base     as base     101,075     101,075
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The handshake repair costs 11 spares, and the stage routed 579 nets again
+where release 1.5's routed 538; sign-off's frozen check counts 924 nets whose
+wires differ from base S's, against 927. Revision B's
+base loses 2.7 ps of setup at SS and 0.6 ps of hold at SS to the reroutes,
+and the fast grade's round needed 61 threshold swaps where release 1.5's
+needed 55. The clock tree is base S's, and its skew reads 0.5 ps less at SS
+on revision B's wires.
+
+Verdicts of 1.6
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Verdict
+   * - Base S, function A
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 28 checks passed
+   * - B base on S
+     - 943.3 ps (1.06 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` 9 of 9 against
+       base S's final DEF and ``base_layers`` kept
+   * - B raised on S
+     - 909.0 ps (1.10 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, with ``frozen`` against base S and
+       the touched share (0%) judged
+   * - B fast on S
+     - 800.0 ps (1.25 GHz)
+     - ``SIGNOFF PASS``, 29 checks passed, touched share 0.12%
+
+All four come from the deciding run. Its project checks all passed but the
+clock report (``make signoff`` ended ``signoff: failed: clock-report``): the
+equivalence of every routed netlist, ``make equiv-b``'s two proofs, the
+change proof (397 points) and both of its cases, and the spare reading. The
+release run (``--release``) did not run for 1.6.
+
+Open at release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+- The register skew misses the plan's 30 ps at every corner (37.0, 36.4 and
+  38.9 ps at SS, TT and FF on revision B's base). The item stands in
+  ``signoff/pending``.
+- The four reset runs are not in sign-off's bench, which takes at most
+  twelve runs and has twelve. The snapshot check runs on the RTL only,
+  ``CTRL_PENDING`` is checked at the first read after each release, an APB
+  reset alone against a transfer or capture in flight has no directed run,
+  and the runs at ``WQ_DEPTH`` 1 were by hand.
+- Revision A, base S's function, keeps the handshake faults.
+- Release 1.4's change script (``eco/change.tcl``) makes the clamp alone and
+  matches revision B's RTL only at commit 2f2ab36 and earlier.
+- The DRC seeds 2 and 3 were not drawn again, so the handshake repair's
+  rerouted wires were checked only in the default windows.
+- The clock power, the two ``tool:`` rows of revision A's raised revision,
+  survivor 90 of the mutants, the SRAM's typical-only view, the untried
+  metal-only repair of the raised revision and the lack of spare flops stand
+  as at release 1.5.
+
 Release 1.5
 -----------
 

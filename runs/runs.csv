@@ -64,3 +64,11 @@ signoff_release_1_4_raised,3,signoff,51.2,0.0,6.0,,0,8925.6
 eco_raised_1_4_round1,3,eco,49.9,0.0,6.0,,0,8925.6
 eco_grade_1_4_round1,3,eco,8.1,0.0,6.0,,0,
 signoff_release_1_4_fast,3,signoff,8.1,0.0,6.0,,0,8925.6
+signoff_release_1_5_base_s,3,signoff,108.4,0.0,4.9,,0,9008.3
+signoff_release_1_5_base,3,signoff,52.7,0.0,4.9,,0,9008.3
+signoff_release_1_5_raised,3,signoff,18.4,0.0,4.9,,0,9008.3
+signoff_release_1_5_fast,3,signoff,5.1,0.0,4.9,,0,9008.3
+signoff_release_1_6_base_s,3,signoff,108.4,0.0,4.9,,0,9008.3
+signoff_release_1_6_base,3,signoff,50.0,0.0,4.9,,0,9008.3
+signoff_release_1_6_raised,3,signoff,15.7,0.0,4.9,,0,9008.3
+signoff_release_1_6_fast,3,signoff,4.7,0.0,4.9,,0,9008.3

@@ -20,72 +20,72 @@ ilb,setup_slack_ns,0.108366
 ilb,synth_cells,39238
 ilb,timed_endpoints,78922
 ilb,wire_length_um,904163
-ilb_b,bench_cycles,120512
+ilb_b,bench_cycles,120538
 ilb_b,bench_dec_read_cycles,144
 ilb_b,bench_det_pass_cycles,9216
 ilb_b,bench_det_stall_cycles,0
 ilb_b,bench_queue_peak_ext,1
 ilb_b,bench_queue_peak_llr,1
-ilb_b,bench_steady_end_ns,113392
-ilb_b,bench_steady_start_ns,67
+ilb_b,bench_steady_end_ns,113419
+ilb_b,bench_steady_start_ns,87
 ilb_b,cell_area_um2,9008.33
 ilb_b,core_area_um2,95820.1
 ilb_b,die_area_um2,97163.2
 ilb_b,eco_touched_pct,0
-ilb_b,excepted_endpoints,31038
+ilb_b,excepted_endpoints,31046
 ilb_b,exceptions,17
 ilb_b,hold_slack_ns,0.00486
 ilb_b,max_delays_ns,15.9433
 ilb_b,period_ns,0.9433
-ilb_b,power_mw,115.749
-ilb_b,setup_slack_ns,0.052666
-ilb_b,synth_cells,39374
-ilb_b,timed_endpoints,78922
-ilb_b,wire_length_um,910938
-ilb_b_fast,bench_cycles,120512
+ilb_b,power_mw,115.763
+ilb_b,setup_slack_ns,0.049959
+ilb_b,synth_cells,39371
+ilb_b,timed_endpoints,78925
+ilb_b,wire_length_um,911241
+ilb_b_fast,bench_cycles,120538
 ilb_b_fast,bench_dec_read_cycles,144
 ilb_b_fast,bench_det_pass_cycles,9216
 ilb_b_fast,bench_det_stall_cycles,0
 ilb_b_fast,bench_queue_peak_ext,1
 ilb_b_fast,bench_queue_peak_llr,1
-ilb_b_fast,bench_steady_end_ns,113392
-ilb_b_fast,bench_steady_start_ns,67
+ilb_b_fast,bench_steady_end_ns,113419
+ilb_b_fast,bench_steady_start_ns,87
 ilb_b_fast,cell_area_um2,9008.33
 ilb_b_fast,core_area_um2,95820.1
 ilb_b_fast,die_area_um2,97163.2
-ilb_b_fast,eco_touched_pct,0.109621
-ilb_b_fast,excepted_endpoints,31038
+ilb_b_fast,eco_touched_pct,0.121579
+ilb_b_fast,excepted_endpoints,31046
 ilb_b_fast,exceptions,17
 ilb_b_fast,hold_slack_ns,0.00486
 ilb_b_fast,max_delays_ns,15.8
 ilb_b_fast,period_ns,0.8
-ilb_b_fast,power_mw,126.345
-ilb_b_fast,setup_slack_ns,0.005054
-ilb_b_fast,synth_cells,39374
-ilb_b_fast,timed_endpoints,78922
-ilb_b_fast,wire_length_um,911000
-ilb_b_raised,bench_cycles,120512
+ilb_b_fast,power_mw,126.497
+ilb_b_fast,setup_slack_ns,0.004714
+ilb_b_fast,synth_cells,39371
+ilb_b_fast,timed_endpoints,78925
+ilb_b_fast,wire_length_um,911305
+ilb_b_raised,bench_cycles,120538
 ilb_b_raised,bench_dec_read_cycles,144
 ilb_b_raised,bench_det_pass_cycles,9216
 ilb_b_raised,bench_det_stall_cycles,0
 ilb_b_raised,bench_queue_peak_ext,1
 ilb_b_raised,bench_queue_peak_llr,1
-ilb_b_raised,bench_steady_end_ns,113392
-ilb_b_raised,bench_steady_start_ns,67
+ilb_b_raised,bench_steady_end_ns,113419
+ilb_b_raised,bench_steady_start_ns,87
 ilb_b_raised,cell_area_um2,9008.33
 ilb_b_raised,core_area_um2,95820.1
 ilb_b_raised,die_area_um2,97163.2
 ilb_b_raised,eco_touched_pct,0
-ilb_b_raised,excepted_endpoints,31038
+ilb_b_raised,excepted_endpoints,31046
 ilb_b_raised,exceptions,17
 ilb_b_raised,hold_slack_ns,0.00486
 ilb_b_raised,max_delays_ns,15.909
 ilb_b_raised,period_ns,0.909
-ilb_b_raised,power_mw,117.994
-ilb_b_raised,setup_slack_ns,0.018366
-ilb_b_raised,synth_cells,39374
-ilb_b_raised,timed_endpoints,78922
-ilb_b_raised,wire_length_um,910938
+ilb_b_raised,power_mw,117.996
+ilb_b_raised,setup_slack_ns,0.015659
+ilb_b_raised,synth_cells,39371
+ilb_b_raised,timed_endpoints,78925
+ilb_b_raised,wire_length_um,911241
 ilb_fast,bench_cycles,120512
 ilb_fast,bench_dec_read_cycles,144
 ilb_fast,bench_det_pass_cycles,9216
