@@ -311,7 +311,8 @@ states. Bits ``apb_paddr[1:0]`` are ignored.
      - RO
      - 0x00000000
      - ``[0] CTRL_PENDING``: a control transfer to the core has not yet
-       completed. Free while ``rst_n`` is low, and 1 from its release until
+       completed. ``CTRL_PENDING`` is free from the assertion of ``rst_n``
+       until three ``pclk`` cycles after its release, and then reads 1 until
        the core has taken a value.
    * - 0x00C
      - ``IRQ_STATUS``

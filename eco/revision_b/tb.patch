@@ -429,7 +429,7 @@
 +    fail($sformatf("%s: sector %0d still decoding after %0d decodes", what, serial, decodes));
 +  endtask
 +
-+  // STATUS.CTRL_PENDING reads 1 from the release of a core reset until the core has taken a value.
++  // These tests' core resets last four pclk cycles or more, so STATUS reads CTRL_PENDING 1 at the first read after the release.
 +  task automatic expect_pending(input string what);
 +    logic [31:0] status;
 +    apb_read(REG_STATUS, status);
