@@ -12,7 +12,7 @@ Three revisions of the block are built from one floorplan. The base
 revision runs the core clock at 1.06 GHz, the raised revision at 1.10 GHz and
 the fast grade at 1.25 GHz. Outline, pins, power grid and clock tree are the
 same in all three, so you can swap one instance's views for another's
-without changing the chip's floorplan. Release 1.5 ships all three in
+without changing the chip's floorplan. Release 1.6 ships all three in
 function revision B, described next, on base S, the base with spare cells.
 
 Revision B
@@ -28,14 +28,18 @@ The chip sees nothing else change. The ports, their pins and order, the
 outline, the power grid and the LEF are release 1.3's (the pins of base S's
 DEF are release 1.3's byte for byte), and every port moves on the same cycle.
 The detector port, the extrinsics that the decoder writes and that return to
-the detector, and the APB registers behave as before. ``dec_rd_data`` still
-leaves the block straight from the decoder port's output register, because
-the clamp sits ahead of it, so the port's clock-to-output is unchanged. The
+the detector, and the APB registers behave as before. From release 1.6 it
+also keeps the control transfer and the counter refresh in step across a
+reset of one domain alone (see :doc:`interface`, Control transfer and
+Resets). ``dec_rd_data`` still leaves the block straight from the decoder
+port's output register, because the clamp sits ahead of it, so the port's
+clock-to-output is unchanged. The
 hand-off views are written again from revision B's databases on base S
 (Views below). A decoder that relied on reading -8 must be changed. Scan
-patterns for the 384 changed registers (bit 0 of each lane nibble in the
-five FIFO entries and in the output register) need new expected values,
-since their captured values change.
+patterns need new expected values at the 397 points whose next state
+changes (bit 0 of each lane nibble in the five FIFO entries and in the
+output register, the repaired handshake registers, a bit of the APB read
+data and the snapshot's clock gate), since their captured values change.
 
 Spare cells
 -----------
@@ -49,12 +53,12 @@ placed, stitched and routed again, so its scan chains keep their count and
 lengths (seven chains of 2,041 to 2,043 flops on ``clk``, one of 149 on
 ``pclk``) but not their order: generate the scan patterns again for base S.
 
-Revision B is a metal-only change on base S. It connects 188 spares of 30
-kits in the decoder port's strip, and adds, removes, resizes and moves no
-cell. Its shapes differ from base S's on M1 to M7 and on the vias V1 to V6,
+Revision B is a metal-only change on base S. It connects 199 spares of 38
+kits, in the decoder port's strip and beside the handshake registers, and
+adds, removes, resizes and moves no cell. Its shapes differ from base S's on M1 to M7 and on the vias V1 to V6,
 so on a chip that has taped out base S, revision B costs those 13 masks and
 no base layer; M8, M9 and V8 are unchanged. The raised revision is the same
-database. The fast grade swaps 55 cells to SLVT, so it needs new base layers
+database. The fast grade swaps 61 cells to SLVT, so it needs new base layers
 as well as the metal masks. A later fix that the spares can make costs the
 metal masks that it touches, usually M1 to M7 with their vias, since the
 spares' pins lie on M1; a fix that needs a register costs new base layers,
@@ -75,8 +79,9 @@ The Liberty views give the insertion delay of each clock pin at each corner.
 Balance the chip's clock tree to it. The port budgets in :doc:`spec` count from
 the mean clock arrival at the block's registers, and the detector and decoder
 must meet them outside the block. The arrivals at the registers of the
-routed base, from the deciding run of release 1.5 on revision B (``make
-clock-report``), are these.
+routed base of revision B in release 1.6 (``make clock-report`` on the
+development build of commit abc8249, whose layouts the deciding run rebuilt
+byte for byte, with the skew that the deciding run read) are these.
 
 .. list-table::
    :header-rows: 1
@@ -87,18 +92,18 @@ clock-report``), are these.
      - ``pclk``, earliest to latest
      - ``pclk``, mean
    * - SS
-     - 326.9 to 364.4 ps
-     - 342.7 ps
+     - 327.4 to 364.5 ps
+     - 342.8 ps
      - 112.0 to 115.4 ps
-     - 113.8 ps
+     - 113.9 ps
    * - TT
-     - 256.2 to 292.6 ps
+     - 256.3 to 292.7 ps
      - 269.0 ps
      - 84.7 to 88.0 ps
      - 86.3 ps
    * - FF
-     - 217.6 to 256.6 ps
-     - 230.4 ps
+     - 217.7 to 256.6 ps
+     - 230.5 ps
      - 70.4 to 74.3 ps
      - 72.5 ps
 
@@ -258,19 +263,22 @@ many points along it as the chip's bumps allow. The chip must not route its
 own signals on M8 or M9 over the block.
 
 The block's power at TT on the workload, with each SRAM at its Liberty view,
-is 62.0 mW: the clock tree (its buffers and clock gates, with the clock wires
-that they drive) 5.3 mW, the other logic and the flops 3.0 mW, and the 18
+is 61.8 mW: the clock tree (its buffers and clock gates, with the clock wires
+that they drive) 5.1 mW, the other logic and the flops 3.0 mW, and the 18
 SRAMs 53.7 mW (2.98 mW each). Plan the chip's supply with these figures.
 
 The block is held to a static IR drop of 3% per rail, measured from its own
 M9 pins at TT. For that case the specification's limits add 3 mW to each
-SRAM macro, so sign-off takes 116.0 mW for the routed base, of which the
-SRAMs 107.7 mW, and measures a drop of 1.07% (7.51 mV) inside the block. In
+SRAM macro, so sign-off takes 115.8 mW for the routed base, of which the
+SRAMs 107.7 mW, and measures a drop of 1.05% (7.36 mV) inside the block. In
 a hierarchy the limit is shared out between the levels, because their drops
 add. The block's grid was designed for half of the limit, so the chip's drop
-down to the block's pins must stay under 1.95% (13.6 mV). The power and drop
-figures come from the clean-checkout run of release 1.3 (aec5607) and are
-estimates, because the SRAM's Liberty has a typical view only.
+down to the block's pins must stay under 1.95% (13.6 mV). The figures are
+revision B's base in release 1.6: sign-off's power and drop from its
+deciding run (clean checkout of abc8249), and the split by part from ``make
+clock-power`` on the power table of a sign-off power run on the development
+build, which read the same 115.8 mW. They are estimates, because the SRAM's
+Liberty has a typical view only.
 
 Views
 -----
@@ -371,11 +379,11 @@ block").
 
 ``make handoff`` and ``make views-compare`` for the three revisions of
 revision B on base S gave these references and port slacks for the base.
-They ran on the development build of release 1.5, whose layouts the
-deciding run (clean checkout of 2f2ab36) rebuilt byte for byte. The
-registers are the ones nearest each corner's mean arrival, as sign-off takes
-them. Each slack is the worst of any port, in the block and in the view, in
-ps.
+They are release 1.6's hand-off comparison, from the development build,
+whose layouts the deciding run (clean checkout of abc8249) rebuilt byte for
+byte. The registers are the ones nearest each corner's mean arrival, as
+sign-off takes them. Each slack is the worst of any port, in the block and
+in the view, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -386,26 +394,26 @@ ps.
      - Setup, block and view
      - Hold, block and view
    * - SS
-     - ``g_pair[3].u_pair.u_llr_queue.g_entry[2].u_entry.q[19]$_DFF_P_/CLK``
-     - ``u_apb_regs.register_index[4]$_DFF_P_/CLK``
-     - 120.0, 120.1 (``dec_rd_ready``)
-     - 0.8, 0.6 (``dec_wr_data[241]``)
+     - ``u_dec_port.u_output.q[137]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_read_data.q[8]$_SDFF_PP0_/CLK``
+     - 120.1, 120.2 (``dec_rd_ready``)
+     - 1.7, 1.7 (``dec_wr_data[241]``)
    * - TT
-     - ``u_dec_port.g_fifo[2].u_entry.q[126]$_DFF_P_/CLK``
-     - ``u_apb_regs.sts_irq$_SDFF_PP0_/CLK``
-     - 226.7, 226.6 (``dec_rd_ready``)
-     - 5.8, 5.8 (``dec_wr_data[241]``)
-   * - FF
-     - ``g_pair[1].u_pair.u_extrinsic_queue.g_entry[2].u_entry.q[100]$_DFF_P_/CLK``
+     - ``g_pair[1].u_pair.u_llr_queue.g_entry[1].u_entry.q[103]$_DFF_P_/CLK``
      - ``u_apb_regs.u_read_data.q[1]$_SDFF_PP0_/CLK``
-     - 283.2, 283.2 (``dec_rd_ready``)
+     - 226.4, 226.4 (``dec_rd_ready``)
+     - 6.1, 6.1 (``dec_wr_data[241]``)
+   * - FF
+     - ``g_pair[0].u_pair.u_extrinsic_queue.g_entry[2].u_entry.q[87]$_DFF_P_/CLK``
+     - ``u_apb_regs.u_read_data.q[1]$_SDFF_PP0_/CLK``
+     - 282.4, 282.4 (``dec_rd_ready``)
      - 5.3, 5.3 (``apb_pwdata[2]``)
 
 No port has negative hold in the block or in the views of any revision at
-any corner. The thinnest is ``dec_wr_data[241]`` at SS, 0.8 ps in the block
-and 0.6 ps in the view, where release 1.4 read 21.3 ps for the decoder
-inputs, since base S was placed and repaired again; the cause at that input
-was not read. The hold figures have no driver
+any corner. The thinnest is ``dec_wr_data[241]`` at SS, 1.7 ps in the block
+and in the view, where release 1.4 read 21.3 ps for the decoder inputs,
+since base S was placed and repaired again; the cause at that input was not
+read. The hold figures have no driver
 ahead of the inputs and the data changing at the mean clock arrival, so the
 chip needs no hold of its own at the block's inputs beyond what its driver
 gives, and a driver with any clock-to-output covers the thin ones. The worst
@@ -414,28 +422,28 @@ hold of the base by group of ports, block and view, in ps:
 =========================  =====  =============  =============  =============
 Ports                      Count  SS             TT             FF
 =========================  =====  =============  =============  =============
-APB inputs                 17     18.1, 18.0     15.2, 15.3     5.3, 5.3
-Decoder inputs             263    0.8, 0.6       5.8, 5.8       6.5, 6.5
-Detector inputs            36     44.0, 43.8     28.8, 28.8     16.2, 16.2
-Scan inputs                8      2.8, 2.6       9.7, 9.7       10.7, 10.8
-Decoder outputs            281    101.5, 101.4   66.8, 66.5     45.4, 45.2
-Detector outputs           36     102.1, 102.0   70.0, 69.8     49.8, 49.6
-Scan outputs               8      113.4, 113.3   78.0, 78.0     58.3, 58.2
-APB and status outputs     35     91.7, 91.7     63.4, 63.4     46.5, 46.5
+APB inputs                 17     16.4, 16.3     14.9, 14.9     5.3, 5.3
+Decoder inputs             263    1.7, 1.7       6.1, 6.1       6.2, 6.2
+Detector inputs            36     45.3, 45.1     29.4, 29.4     16.1, 16.1
+Scan inputs                8      3.7, 3.6       10.0, 10.0     10.4, 10.4
+Decoder outputs            281    100.4, 100.3   66.4, 66.1     45.7, 45.5
+Detector outputs           36     101.3, 101.1   69.8, 69.6     50.2, 50.0
+Scan outputs               8      114.1, 114.0   78.4, 78.3     58.3, 58.2
+APB and status outputs     35     92.3, 92.3     63.8, 63.7     46.5, 46.5
 =========================  =====  =============  =============  =============
 
 The raised revision, which is revision B's database at 909.0 ps, gave the
-same references and hold slacks, with the worst setup slack at 101.1, 207.8
-and 264.3 ps (block). The fast grade's views, from its own database at
-800.0 ps, read the worst port setup slack at 42.1, 147.5 and 204.6 ps at SS,
-TT and FF (``dec_rd_ready``) and the worst hold at 1.6 ps at SS
-(``dec_wr_data[241]``), 5.4 and 5.3 ps. Its references at SS, TT and FF are
-other registers than the base's, since its round swapped cells to SLVT.
-Views and block agree within 1.0 ps at every port of every revision, and
-``runs/handoff_ports_1_5.tsv`` gives every port's setup and hold at SS, TT
-and FF in the three revisions. Its sessions have no driver ahead of ``clk``
-either, so the mean arrival at the registers reads 332.6 ps at SS, 262.5 ps
-at TT and 225.9 ps at FF from the pin.
+same references and hold slacks, with the worst setup slack at 101.2, 207.6
+and 263.6 ps (block). The fast grade's views, from its own database at
+800.0 ps, read the worst port setup slack at 42.2, 147.5 and 203.5 ps at SS,
+TT and FF (``dec_rd_ready``) and the worst hold at 2.7 ps at SS
+(``dec_wr_data[241]``), 6.0 and 5.3 ps. Its references of ``clk`` at SS, TT
+and FF are other registers than the base's, since its round swapped cells
+to SLVT. Views and block agree within 1.0 ps at every port of every
+revision, and ``runs/handoff_ports_1_6.tsv`` gives every port's setup and
+hold at SS, TT and FF in the three revisions. Its sessions have no driver
+ahead of ``clk`` either, so the mean arrival at the registers reads
+332.7 ps at SS, 262.6 ps at TT and 225.9 ps at FF from the pin.
 
 The hand-off SDC counts its port delays from clock pins of registers inside
 the block (``-reference_pin``), which a chip-level SDC cannot name. At the
@@ -472,7 +480,7 @@ Revisions
 Revision B's base is the metal-only change on base S, and the raised
 revision is the same layout, whose round touched no cell, constrained at
 909.0 ps. The fast grade is a timing ECO on revision B's database that
-swapped 55 cells to SLVT (0.11% of the placed cells), which needs new base
+swapped 61 cells to SLVT (0.12% of the placed cells), which needs new base
 layers. Ports, pins, outline, clock tree and power grid are frozen, so every
 revision fits the same place in the chip. Take each revision's views from
 its own ``make handoff HANDOFF_REVISION=...``.
@@ -485,13 +493,13 @@ its own ``make handoff HANDOFF_REVISION=...``.
      - raised
      - fast
    * - Setup WNS at SS, ``func``
-     - +52.7 ps
-     - +18.4 ps
-     - +5.1 ps
+     - +50.0 ps
+     - +15.7 ps
+     - +4.7 ps
    * - Hold WNS at SS, TT, FF, both modes
-     - +19.5, +8.3, +4.9 ps
-     - +19.5, +8.3, +4.9 ps
-     - +19.5, +8.3, +4.9 ps
+     - +18.9, +7.9, +4.9 ps
+     - +18.9, +7.9, +4.9 ps
+     - +18.9, +7.9, +4.9 ps
    * - Placed cells (spares), cell area
      - 50,173 (2,312), 9,008.3 um2
      - 50,173 (2,312), 9,008.3 um2
@@ -499,28 +507,33 @@ its own ``make handoff HANDOFF_REVISION=...``.
    * - SLVT share
      - 3.36%
      - 3.36%
-     - 3.47%
+     - 3.48%
    * - Hold buffers
      - 2,404
      - 2,404
      - 2,404
    * - Power at TT on the workload, SRAMs at their Liberty view
-     - 61.7 mW (clock tree 5.1, other logic 3.0, SRAMs 53.7)
+     - 61.8 mW (clock tree 5.1, other logic 3.0, SRAMs 53.7)
      - 64.0 mW (clock tree 5.2, other logic 3.1, SRAMs 55.6)
-     - 72.3 mW (clock tree 5.9, other logic 3.5, SRAMs 62.9)
+     - 72.5 mW (clock tree 5.9, other logic 3.7, SRAMs 62.9)
    * - Sign-off's power (3 mW a macro added for the drop)
-     - 115.7 mW
+     - 115.8 mW
      - 118.0 mW
-     - 126.3 mW
+     - 126.5 mW
    * - Static IR drop at TT
      - 1.05% (7.36 mV)
      - 1.07% (7.49 mV)
      - 1.14% (7.98 mV)
 
-The figures come from the deciding run of release 1.5 (clean checkout of
-2f2ab36). The power and drop figures are estimates, because the SRAM's
-Liberty has a typical view only, and each is taken on the workload at the
-revision's own clock.
+The figures come from the deciding run of release 1.6 (clean checkout of
+abc8249), but for the SLVT share (``make slvt-share`` and its script on each
+netlist), the power at the Liberty view and the raised revision's drop in
+mV, which come from ``make clock-power`` and sign-off power and drop runs on
+the development build, whose layouts the deciding run rebuilt byte for byte
+and whose sign-off power and drop in percent read the same.
+The power and drop figures are estimates, because the SRAM's Liberty has a
+typical view only, and each is taken on the workload at the revision's own
+clock.
 
 Known limits
 ------------
@@ -529,15 +542,17 @@ Known limits
   every corner. Every figure that rests on it is an estimate: the setup
   slack of paths into and out of the SRAMs, the hold at their inputs, and
   the SRAMs' share of the power and IR drop. The worst setup slack at SS of
-  the SRAM read path (R2 to R3) is 303.8 ps and that of the SRAM inputs
-  160.2 ps in the base revision, so a compiled memory's slow view may be
-  that much slower before the block misses its clock.
+  the SRAM read path (R2 to R3) is 308.4 ps and that of the SRAM inputs
+  132.4 ps in the base revision (``make path-classes`` in release 1.6), so
+  a compiled memory's slow view may be that much slower before the block
+  misses its clock.
 - DRC was read with the kit's deck on 198 of 990 of the die's windows, and
   judged only for the classes beyond a stock block's.
 - The kit has no antenna rules, so no antenna check was made. Nets that
   cross into the SRAM abstract have no antenna values either.
 - The clock tree misses the plan's register skew of 30 ps at every corner
-  (37.5 ps at SS, 36.4 ps at TT, 38.9 ps at FF) and meets its insertion
+  (37.0 ps at SS, 36.4 ps at TT, 38.9 ps at FF) and meets its insertion
   delay at TT (see Clocks above). Sign-off's own clock checks pass, with the
-  registers on port paths within 26.1 ps of the mean arrival.
+  registers on port paths within 26.1 ps of the mean arrival (sign-off's
+  clock check of revision B's base in release 1.6).
 

@@ -22,7 +22,7 @@ Fast grade          1.25 GHz (800.0 ps)    timing ECO on the base database
 
 Each of them exists in two function revisions. Revision A (releases 1.0 to
 1.3) clamps the decoder's read data to -8 to +7, and revision B (releases
-1.4 and 1.5) to -7 to +7 (:doc:`interface`, section "Decoder interface").
+1.4 to 1.6) to -7 to +7 (:doc:`interface`, section "Decoder interface").
 From release 1.5 the base database is base S, which carries kits of spare
 gates, and revision B is a metal-only change on its spares. The raised
 revision is revision B's database at the raised clock, and the fast grade is
@@ -244,8 +244,10 @@ Margin of the SRAM paths
 
 The SRAM's setup and the macro's clock-to-output come from its typical view
 with a 10% derate. At SS the worst setup slack of the SRAM read path (R2 to
-R3) is +303.2, +268.9 and +159.9 ps in the base revision, the raised one and the fast grade of
-revision B. That of the SRAM inputs is +160.2, +125.9 and +16.9 ps (``make path-classes``). Those slacks
+R3) is +308.4, +274.1 and +165.0 ps in the base revision, the raised one
+and the fast grade of revision B. That of the SRAM inputs is +132.4, +98.1
+and +17.0 ps (``make path-classes`` on the development build of release
+1.6, whose layouts the deciding run rebuilt byte for byte). Those slacks
 bound how much slower a compiled memory's slow view may be.
 
 The project's own checks

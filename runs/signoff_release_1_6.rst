@@ -99,9 +99,61 @@ Fast grade   2.7, 2.6       6.0, 6.0       5.3, 5.3
 The thinnest is ``dec_wr_data[241]`` at SS and TT (``dec_wr_data[57]`` in
 the fast grade at TT) and ``apb_pwdata[2]`` at FF. No port has negative hold in any revision.
 
+Readings for the integration notes
+----------------------------------
+
+These ran later on a new development build of the release's layouts, made
+by ``make`` at the commit that adds this section, which changes no input of
+a layout after abc8249 (only documents, and a comment in revision B's bench
+patch). Its views hash as the deciding run's: synthesized netlist
+44d82b1f…, base S's DEF 2af208c7…, revision B's and the raised revision's
+DEF 0913e391…, the fast grade's DEF 4fd6b80e….
+
+- ``make handoff`` and ``make views-compare`` for the three revisions, each
+  ``views-compare: PASS``. ``scripts/port_table.py`` on their port tables
+  wrote ``runs/handoff_ports_1_6.tsv`` again byte for byte.
+- ``make clock-report`` (it fails on the skew, as in the deciding run)::
+
+    core_clk       14305     327.4     364.5      37.0     342.8    (SS)
+    apb_clk          152     112.0     115.4       3.4     113.9    (SS)
+    core_clk       14305     256.3     292.7      36.4     269.0    (TT)
+    apb_clk          152      84.7      88.0       3.3      86.3    (TT)
+    core_clk       14305     217.7     256.6      38.9     230.5    (FF)
+    apb_clk          152      70.4      74.3       3.9      72.5    (FF)
+
+  The least SRAM lead is 111.6, 85.8 and 73.1 ps at SS, TT and FF.
+- ``make slvt-share``: 3.36% of 50,173 cells in the base and the raised
+  revision, 3.48% (1,747 cells) in the fast grade.
+- ``make path-classes`` at SS: SRAM inputs +132.4, +98.1, +17.0 ps and SRAM
+  read path +308.4, +274.1, +165.0 ps in the base, raised and fast
+  revisions.
+- Sign-off power runs (``signoff run ... --only power``, and ``--only
+  power,ir`` for the raised revision and the fast grade, each in a folder
+  of its own), then ``make clock-power`` on each power table:
+
+  ==========================  ==========  ==========  ==========
+  Figure at TT                B base      B raised    B fast
+  ==========================  ==========  ==========  ==========
+  Sign-off's power            115.8 mW    118.0 mW    126.5 mW
+  At the SRAMs' Liberty view  61.8 mW     64.0 mW     72.5 mW
+  Clock tree                  5.05 mW     5.24 mW     5.95 mW
+  SRAMs                       53.7 mW     55.6 mW     62.9 mW
+  Other logic and flops       3.0 mW      3.1 mW      3.7 mW
+  Spares' leakage             2.52 uW     2.52 uW     2.64 uW
+  Static drop, VDD            not run     1.07%       1.14%
+                                          (7.49 mV)   (7.98 mV)
+  ==========================  ==========  ==========  ==========
+
+  The SRAMs at their Liberty view are the macros' rows of sign-off's power
+  table, and sign-off's power adds 3 mW a macro to the table's sum.
+
+- Sign-off's clock check alone (``signoff run signoff/ilb_b.toml --only
+  clocks``): ``PASS clocks 16 of 16 items passed``, the registers on port
+  paths within 26.1 ps of the mean arrival (figure ``port_skew_ns``).
+
 Not checked
 -----------
 
 The release run and DRC seeds 2 and 3 did not run. Clock power at the
-Liberty view (``make clock-power``) was not run again; the README's Liberty
-power figures are release 1.5's.
+Liberty view (``make clock-power``) did not run in the deciding run; it ran
+later on the development build (Readings for the integration notes).
