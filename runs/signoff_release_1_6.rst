@@ -150,6 +150,13 @@ DEF 0913e391…, the fast grade's DEF 4fd6b80e….
 - Sign-off's clock check alone (``signoff run signoff/ilb_b.toml --only
   clocks``): ``PASS clocks 16 of 16 items passed``, the registers on port
   paths within 26.1 ps of the mean arrival (figure ``port_skew_ns``).
+- The two ``tool:`` rows of revision A's raised revision, tried again with
+  sign-off version 1.6d: ``make eco REVISION=a``, whose round again touched
+  no cell, then ``signoff run signoff/ilb_raised.toml --only frozen,goals``.
+  The frozen check stopped as before (``error run: frozen.start is the final
+  layout itself``), and so did the goal on touched cells, so both rows stay
+  in ``signoff/pending``. The run's other goals failed only because that run
+  measured none of their figures.
 
 Not checked
 -----------
